@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and a second review read the plan against the
+requirements later. Each row below is a failing case that a review showed,
+its severity, the fix that the specification now carries, and the test or run
+that covers it. Runs are the testbench's runs (``+test=NAME``) unless another
+stage is named.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - A loading commit is torn by an update of the same node, so the node is
+       left with a loading that no modem uses
+     - blocking
+     - a commit bit for each node, taken whole by that node's next update;
+       field enables in the node-table word; a proposal hold bit
+     - ``ahb``: commit set before, during and after an update of the same
+       node; the bench asserts that a burst's 240 loadings come from one set
+   * - The payload is equalized with the smoothed channel, which gives a gain
+       of 4 on the first burst after the channel is cleared and wrong
+       decisions after a carrier phase change
+     - blocking
+     - the smoothed channel is formed in the stored channel's phase frame,
+       the first burst after invalidation stores the estimate unsmoothed, and
+       the lanes restore this burst's phase (see also the second review, case 6)
+     - ``phase``: carrier phase changed between bursts of one node, first
+       bursts after VALID is cleared, exact decisions checked
+   * - Either reset alone leaves the crossing handshakes unequal, so a
+       transfer is repeated or a phantom one is seen
+     - blocking
+     - four-phase command and event channels, each flop reset by its own
+       domain only, rx-side accesses answered with ERROR while the rx_clk
+       domain is in reset
+     - ``reset_rx``, ``reset_h``: each reset alone in each cycle of a
+       transfer, at its minimum length, and an access in the first cycle
+       after it
+   * - A channel cannot carry two banks' full buses
+     - blocking
+     - the banks of a pair share address, data, mask and enables, with their
+       read select in the channel
+     - global route after placement with no overflow in the channels, and
+       the congestion picture in the run records
+   * - Hold into the SRAM inputs fails at the slow corner
+     - serious
+     - one delay cell for each SRAM input at its register row, repaired in
+       the base revision with 60 ps of margin
+     - hold at slow, typical and fast after the clock tree and after routing,
+       with the delay-cell count in the run records
+   * - AHB window and register writes are split by an update
+     - serious
+     - window writes to the node under update wait for the pass to end;
+       thresholds and ALPHA form one shadow set, applied at probe A
+     - ``ahb``: window writes and register writes during an update, with the
+       specified outcome
+   * - The noise variance counts the common-phase step between the probes
+     - serious
+     - noise from ``PA + PB - 2 |R|``
+     - ``phase``: probes with a common-phase step, ``sigma2`` checked exactly
+       through LAST_SIGMA2
+   * - Window words 240 to 255 alias the next node, and narrow writes corrupt
+       a half
+     - serious
+     - ERROR response for both, with no effect
+     - ``ahb``: those accesses get ERROR and change nothing
+   * - The stored channel overflows after derotation
+     - minor
+     - the stored channel is kept at half the estimate's scale and saturates
+     - ``phase``: full-scale probes with a large timing offset
+   * - ``symbol_cycles`` misses gaps between symbols
+     - minor
+     - the figure runs from one symbol's first beat to the next one's
+     - ``workload`` figure, and ``gap``, where a deliberate gap is seen to
+       raise the measure
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - The coefficients lose the whole phase ramp while the payload still
+       carries it, so a half-sample offset turns the band edges by 84 degrees
+     - blocking
+     - the FFT front end applies the offset from its next burst in whole
+       samples, so the payload carries this burst's full ramp; the stored
+       channel is fully derotated and the lanes rotate each subcarrier by the
+       burst's slope
+     - ``phase``: payload with a fractional timing offset, exact decisions
+   * - The first two payload symbols get no phase correction
+     - serious
+     - the tracker is seeded from the angle of ``R`` (the step between the
+       probes), 1.5 symbols ahead of the probes' midpoint
+     - ``phase``: a common-phase advance of several degrees a symbol, bursts
+       of one and two payload symbols
+   * - A commit can install a loading that the modem was never told
+     - blocking
+     - hold and commit are sampled at the start of a pass; HOLD, COMMIT and
+       VALID writes that name the node under update complete only after the
+       pass
+     - ``ahb``: HOLD set while the node's pass runs, proposal read after the
+       write completes, commit taken whole
+   * - ``hresetn`` alone sends asynchronous changes into running rx_clk logic
+     - blocking
+     - no reset crosses a domain; the rx side sees only the request level
+       through a synchronizer, and the held command flops have no reset
+     - ``reset_h``: hresetn in each cycle of a window write; the rx side's
+       stream output is unchanged
+   * - ``rx_rst_n`` during an update silently corrupts the node table
+     - serious
+     - the table is declared lost at every rx_clk reset (VALID cleared,
+       STATUS.LOST, irq); the SRAM address and data registers have no reset
+     - ``reset_rx``: STATUS.LOST and VALID after an rx reset in mid-update,
+       and recovery after the table is rewritten
+   * - The equalizer coefficients bypass the smoothing
+     - serious
+     - ``W`` is formed from the smoothed channel, and the lanes restore this
+       burst's common phase and ramp
+     - ``phase`` and ``workload``: the model forms ``W`` from the smoothed
+       channel and the bench compares every output exactly

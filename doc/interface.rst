@@ -1,0 +1,181 @@
+Ponokai-UBR interface
+=====================
+
+The receiver has a stream input from the FFT front end on the west edge, a
+stream output to the demapper on the east edge, a timing-offset word back to
+the FFT front end, and an AHB-Lite slave on the north edge. Everything here
+is what a testbench or a driver can see. Arithmetic and the burst sequence are
+in the specification (Ponokai-UBR specification, Function).
+
+Ports
+-----
+
+=====================  ====  =====  ======  ===============================================
+port                   dir   width  clock   function
+=====================  ====  =====  ======  ===============================================
+rx_clk                 in    1              stream clock, 117.5 MHz
+rx_rst_n               in    1              rx_clk domain reset, active low, asynchronous
+s_axis_tvalid          in    1      rx_clk  input beat valid
+s_axis_tready          out   1      rx_clk  input beat accepted when both are high
+s_axis_tdata           in    48     rx_clk  two subcarriers, 12-bit I and Q each
+s_axis_tuser           in    8      rx_clk  node, symbol type, last symbol
+s_axis_tlast           in    1      rx_clk  last beat of a symbol
+toff_valid             out   1      rx_clk  timing offset valid, one cycle a burst
+toff_data              out   16     rx_clk  timing offset, 1/128 sample
+m_axis_tvalid          out   1      rx_clk  output beat valid
+m_axis_tready          in    1      rx_clk  output beat accepted when both are high
+m_axis_tdata           out   64     rx_clk  two equalized subcarriers with loading
+m_axis_tuser           out   8      rx_clk  node, first and last symbol, cut short
+m_axis_tlast           out   1      rx_clk  last beat of a symbol
+hclk                   in    1              register clock, 50 MHz
+hresetn                in    1              hclk domain reset, active low, asynchronous
+ahb_hsel               in    1      hclk    AHB-Lite slave select
+ahb_haddr              in    16     hclk    byte address
+ahb_htrans             in    2      hclk    transfer type
+ahb_hwrite             in    1      hclk    write
+ahb_hsize              in    3      hclk    transfer size
+ahb_hburst             in    3      hclk    burst type (not used)
+ahb_hprot              in    4      hclk    protection (not used)
+ahb_hwdata             in    32     hclk    write data
+ahb_hready             in    1      hclk    previous transfer complete
+ahb_hreadyout          out   1      hclk    this slave's transfer complete
+ahb_hrdata             out   32     hclk    read data
+ahb_hresp              out   1      hclk    1 for ERROR
+irq                    out   1      hclk    interrupt, active high, level
+scan_en                in    1      test    scan shift enable
+test_mode              in    1      test    test mode, resets from the ports
+scan_in                in    8      test    scan chain inputs
+scan_out               out   8      test    scan chain outputs
+=====================  ====  =====  ======  ===============================================
+
+Streams
+-------
+
+Input beats follow the burst format of the specification (Ponokai-UBR
+specification, Burst format). ``s_axis_tready`` is low while the receiver is
+in reset, for up to 16 cycles after the last beat of probe A, from the last
+beat of probe B until the update pass has written its last coefficient, and
+whenever the output buffer could not take the payload beats already in
+flight. Dropped beats of a malformed burst are accepted at full rate.
+
+Each output beat carries two subcarriers of a payload symbol, lane 0 in bits
+31:0 and lane 1 in bits 63:32.
+
+=========  =====================================================
+bits       content of one 32-bit half
+=========  =====================================================
+13:0       equalized I, constellation peak at about 1024
+27:14      equalized Q
+31:28      current loading of the subcarrier, 0 to 10
+=========  =====================================================
+
+=========  =====================================================
+bit        ``m_axis_tuser``
+=========  =====================================================
+3:0        node
+4          first payload symbol of the burst
+5          last symbol of the burst (``s_axis_tuser[6]`` of that symbol)
+6          symbol cut short by an input error (with ``m_axis_tlast``)
+7          0
+=========  =====================================================
+
+``m_axis_tlast`` is high on beat 239 of every payload symbol, and on the beat
+that ends a symbol cut short. Output beats keep the input order. The output
+holds ``m_axis_tvalid`` and its data until ``m_axis_tready`` is high.
+
+``toff_data`` is the negated slope angle, the timing offset of the burst in
+units of 1/128 sample, and ``toff_valid`` is high for one cycle once probe A
+of a burst has been checked and measured. The FFT front end applies it from
+its next burst.
+
+AHB-Lite slave
+--------------
+
+Transfers are taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
+are high. Every read returns the whole 32-bit word at ``haddr[15:2]``
+whatever its size. Every write must be 32 bits wide (``hsize = 2``); a
+narrower write gets an ERROR response and changes nothing. An ERROR response
+takes two cycles, as AHB-Lite defines it. ``ahb_hburst`` and ``ahb_hprot`` are
+not used. Registers on the hclk side answer with no wait state. Accesses
+marked rx in the table pass through the command channel to the rx_clk side
+and answer with wait states, typically 8 to 12 hclk cycles, longer where the
+table below says that the access waits. While the rx_clk domain is in reset
+(``STATUS.RXRST`` is 1), every rx access gets an ERROR response at once and
+changes nothing. Unmapped register addresses read 0 and ignore writes.
+
+Register map
+^^^^^^^^^^^^
+
+=================  ===============  ======  ====  ============  ===========================================
+offset             name             access  side  reset         content
+=================  ===============  ======  ====  ============  ===========================================
+0x0000             ID               RO      hclk  0x55425201    block identifier
+0x0004             CTRL             WO      rx                  bit 0 APPLY: hand ALPHA and THRESH to rx_clk
+0x0008             STATUS           R/W1C   hclk  0             bit 0 BURST, bit 1 FORMAT, bit 2 LOST, bit 3 RXRST (RO)
+0x000C             IRQ_ENABLE       RW      hclk  0             bits 2:0 enable STATUS bits 2:0 onto irq
+0x0010             ALPHA            RW      hclk  64            smoothing weight, 9 bits, in 1/256
+0x0014             COMMIT           R/W1S   rx    0             loading commit, a bit for each node
+0x0018             HOLD             RW      rx    0             proposal hold, a bit for each node
+0x001C             VALID            R/W1C   rx    0             stored channel valid, a bit for each node
+0x0020             LAST_BURST       RO      rx    0             bits 3:0 node of the last update, 31:16 update count
+0x0024             LAST_TOFF        RO      rx    0             bits 15:0 ``toff_data`` of the last burst
+0x0028             LAST_SIGMA2      RO      rx    0             bits 23:0 ``sigma2`` of the last update
+0x002C             FORMAT_COUNT     RO      rx    0             bits 15:0 malformed symbols, saturating
+0x0040 to 0x0064   THRESH1..10      RW      hclk  see below     bits 15:0 SNR threshold for loading b, in 1/4
+0x8000 to 0xFFFC   node table       RW      rx                  node ``haddr[14:11]``, word ``haddr[10:3]``, half ``haddr[2]``
+=================  ===============  ======  ====  ============  ===========================================
+
+THRESH(b) is at ``0x40 + 4 (b - 1)``. Its reset values are 45, 90, 179, 357,
+711, 1419, 2832, 5650, 11274 and 22494 (about 7.5 dB plus 3 dB a bit).
+
+- ``STATUS.BURST`` is set when an update pass completes, ``STATUS.FORMAT``
+  when a malformed symbol is seen, and ``STATUS.LOST`` when the rx_clk domain
+  enters reset (the node table is lost). ``STATUS.RXRST`` is 1 while the
+  rx_clk domain is in reset. ``irq`` is the OR of ``STATUS[2:0]`` and
+  ``IRQ_ENABLE[2:0]``, from a register.
+- ALPHA and THRESH are a shadow set on the hclk side. Writing CTRL.APPLY
+  copies the whole set to the rx_clk side, and the next probe A to start
+  takes it, so a burst never uses half a set. ALPHA values above 256 act as
+  256.
+- A node-table window half holds ``G.I`` (11:0), ``G.Q`` (23:12), the current
+  loading (27:24) and the proposed loading (31:28) of subcarrier
+  ``16 + 2 word + half``. A window write writes all 32 bits. Words 240 to 255
+  get ERROR and change nothing.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one address or resource, the outcome is as
+follows.
+
+=====================================================  ==============================================================
+case                                                   outcome
+=====================================================  ==============================================================
+window write to the node under update                  waits until the pass has written its last word, then writes
+window read of the node under update                   runs at once in a free bank cycle and returns either the old
+                                                       or the new word of that subcarrier (the order is free)
+window access to another node during an update         runs at once in a free bank cycle
+COMMIT, HOLD or VALID write with the bit of the node   waits until the pass has written its last word, then takes
+under update set                                       effect
+COMMIT bit set before an update of that node starts    that update takes it whole: all 240 words use and store the
+                                                       proposed loading as current, and the bit clears at its end
+COMMIT bit set while an update of that node runs       the write waits for the pass to end, so the next update takes it
+HOLD bit of a node set when its update starts          the pass writes no proposed loading for any word of that node
+APPLY during a burst                                   the set is taken by the next probe A, never within a burst
+threshold or ALPHA write between APPLYs                only the shadow changes, the rx_clk side is unchanged
+``rx_rst_n`` during a window access                    the access ends with ERROR, the word may or may not be written
+``hresetn`` during an rx access                        the access may or may not be performed
+update of a node and a burst of another node           never overlap, because bursts are processed one at a time
+=====================================================  ==============================================================
+
+Software protocol for a loading change: set the node's HOLD bit (the write
+completes once any update of the node has ended), read the proposed
+loadings through the window, tell the modem, set the node's COMMIT bit, and
+clear HOLD. The next burst of the node is equalized with the committed
+loading on every subcarrier.
+
+After ``STATUS.LOST``, software writes the current loadings of every node
+that will send again (the window write of a whole half), clears
+``STATUS.LOST``, and writes CTRL.APPLY again if the shadow set differs from
+the reset values (the rx_clk side returns to the reset values of ALPHA and
+THRESH).

@@ -1,0 +1,572 @@
+Ponokai-UBR specification
+=========================
+
+The upstream burst receiver ``ubr`` takes one upstream burst at a time from the
+FFT front end, estimates the node's channel from two BPSK probe symbols,
+updates the node's stored channel and bit loading, and equalizes the burst's
+payload for the demapper. It runs on ``rx_clk`` at 117.5 MHz with an AHB-Lite
+slave on ``hclk`` at 50 MHz, and holds ten SRAM macros. This page is the plan
+of record with every number that the RTL, the reference model and the
+testbench need. Ports, registers and the outcome of colliding requests are in
+the interface notes (Ponokai-UBR interface, all sections).
+
+Block and sizing
+----------------
+
+- One level, top module ``ubr``, laid out flat.
+- Cells from sg13g2_stdcell. The node table uses eight
+  RM_IHPSG13_1P_512x64_c2_bm_bist macros, the LS scratch (``u_lss``) and the
+  burst coefficients (``u_bcoef``) one RM_IHPSG13_1P_256x64_c2_bm_bist each.
+- The sizing parameter is ``LANES``, the number of equalizer lanes. Every
+  memory port moves one 64-bit word of two subcarriers a cycle, and the input
+  carries two subcarriers a beat, so a lane beyond two would have no data to
+  work on with this memory plan. ``LANES`` is therefore 2, the only value
+  that the RTL supports. The cell count at ``LANES = 2`` is recorded in the
+  run records (runs, trial synthesis).
+
+Numeric conventions
+-------------------
+
+All values are two's complement unless called unsigned. A complex value has
+an in-phase part I and a quadrature part Q of the same width.
+
+- ``rshift(x, s)`` is the arithmetic shift right by ``s`` (floor).
+- ``rnd(x, s)`` is ``rshift(x + 2^(s-1), s)`` for ``s >= 1`` and ``x`` for
+  ``s = 0`` (round half up).
+- ``sat(x, n)`` clamps ``x`` to ``[-2^(n-1), 2^(n-1) - 1]``.
+- An angle is a 16-bit binary angle: the full circle is 65536, and the value
+  is read as signed (``-32768`` is minus pi). Angle arithmetic wraps modulo
+  65536.
+- Subcarrier ``k`` runs over the used subcarriers 16 to 495. Beat ``w`` (0 to
+  239) of a symbol carries subcarriers ``16 + 2w`` (lane 0, bits 23:0) and
+  ``17 + 2w`` (lane 1, bits 47:24). Within 24 bits, I is bits 11:0 and Q bits
+  23:12. The same 48-bit layout (I then Q, even subcarrier first) is used for
+  every stored word that holds two 12-bit complex values.
+
+Burst format
+------------
+
+A burst is probe A, probe B and one or more payload symbols, all of one node.
+Each symbol is 240 beats with ``s_axis_tlast`` on beat 239 (the 240th).
+``s_axis_tuser`` holds the node in bits 3:0, the symbol type in bits 5:4
+(1 probe A, 2 probe B, 0 payload, 3 reserved), the burst's last symbol in bit
+6 (meaningful on payload symbols), and 0 in bit 7. TUSER must be the same on
+every beat of a symbol.
+
+The probe symbols carry a BPSK pattern. ``pA(k)`` and ``pB(k)`` are taken from
+the 9-bit LFSR with polynomial x^9 + x^5 + 1: the register ``r[8:0]`` starts at
+``9'h1FF`` for probe A and at ``9'h0B5`` for probe B; for each subcarrier in
+order from 16, the output bit is ``b = r[8] ^ r[4]``, the pattern is ``+1``
+when ``b = 0`` and ``-1`` when ``b = 1``, and the register then shifts left
+with ``b`` entering at ``r[0]``. The modem sends ``p(k)`` times the probe
+amplitude, which is 1.0 in the units below.
+
+Malformed input
+^^^^^^^^^^^^^^^
+
+The ingress checks every symbol and every burst. A symbol is malformed when
+``s_axis_tlast`` comes before beat 239 or is missing on beat 239, when TUSER
+changes within the symbol, when TUSER bit 7 is set, when its type is
+reserved, or when it breaks the burst's order (probe B not right after probe
+A, payload not after probe B or payload) or the burst's node. On a malformed
+symbol the burst is aborted:
+
+- If the error is in a probe symbol, no update runs and the node table is
+  not changed.
+- An error on beat 0 forwards nothing of the symbol. An error on beat ``j``
+  of a payload symbol (``j >= 1``) forwards beat ``j`` with
+  ``m_axis_tlast`` and ``m_axis_tuser[6]`` set, and no later beat of it, so
+  every forwarded symbol ends with ``m_axis_tlast``.
+- The ingress then drops beats up to and including the next one with
+  ``s_axis_tlast``, except after a missing tlast on beat 239, where the
+  symbol is taken as ended. It then drops whole symbols (up to
+  ``s_axis_tlast``) until a symbol starts whose first beat is probe A. Dropped
+  beats are accepted at full rate.
+- ``STATUS.FORMAT`` is set and ``FORMAT_COUNT`` increments.
+
+A probe A symbol at any symbol start begins a new burst. If the old burst was
+still waiting for a payload symbol, ``STATUS.FORMAT`` is set and counted, and
+the old burst ends without a last-symbol mark.
+
+Function
+--------
+
+Probe A
+^^^^^^^
+
+For each subcarrier of probe A, ``HA(k) = pA(k) * Y(k)``, where a negation
+saturates to 12 bits (``-(-2048)`` gives 2047). The unit accumulates
+
+- ``PA = sum |HA(k)|^2`` (unsigned, 33 bits), and
+- ``C = sum_{k=16}^{494} HA(k+1) conj(HA(k))`` (34-bit signed parts:
+  ``C.I += I1*I0 + Q1*Q0``, ``C.Q += Q1*I0 - I1*Q0``).
+
+``HA`` is written to ``u_bcoef`` word ``w`` for beat ``w``. After the last
+beat, the vectoring CORDIC gives the slope ``phi = angle(C)``, the phase step
+from one subcarrier to the next. ``toff_data = -phi`` (16 bits) is the timing
+offset in units of 1/128 sample (a window that is late by ``t`` samples gives
+``phi = -128 t``), and ``toff_valid`` is high for one cycle with it, once for
+each burst whose probe A is well formed. The FFT front end applies it from its
+next burst, in whole samples, so the payload of the same burst still carries
+the full phase ramp, and the lanes remove it.
+
+The ingress holds ``s_axis_tready`` low after the last beat of probe A until
+``phi`` is known (at most 16 cycles), because probe B is derotated as it
+arrives.
+
+Probe B
+^^^^^^^
+
+For each subcarrier of probe B, ``HB(k) = pB(k) * Y(k)`` (saturating as for
+A), and ``HA(k)`` is read back from ``u_bcoef``. The unit accumulates
+
+- ``PB = sum |HB(k)|^2`` (unsigned, 33 bits), and
+- ``R = sum HB(k) conj(HA(k))`` (34-bit signed parts:
+  ``R.I += IB*IA + QB*QA``, ``R.Q += QB*IA - IB*QA``).
+
+The average is ``H(k) = rshift(HA(k) + HB(k) + 1, 1)`` on each part (12
+bits). It is derotated by the phase ramp with the rotating CORDIC:
+``H1(k) = rot(H(k), -phi * (k - 256))``, with 12-bit output, and ``H1`` is
+written to ``u_lss`` word ``w``. In the same pass the node's stored channel
+``G(k)`` is read from the node table, and
+
+- ``S = sum H1(k) conj(G(k))`` (34-bit signed parts, as for ``R``).
+
+After the last beat the vectoring CORDIC gives, in any order:
+
+- ``|R|`` and ``delta = angle(R)``, the phase step from probe A to probe B,
+- ``thetaG = angle(S)``, the phase of this burst's estimate against the stored
+  channel, with the follower output ``(cG, sG)``, which is
+  ``2^14 (cos thetaG, -sin thetaG)`` to within the CORDIC's precision.
+
+The noise is ``N = max(0, PA + PB - 2 |R|)``, which is the energy of
+``HB - e^(j delta) HA`` and so ignores a common-phase step between the
+probes. The noise of one received subcarrier is
+``sigma2 = min(rshift(N * 1092, 20), 2^24 - 1)`` (that is ``N / 960``).
+
+Update pass
+^^^^^^^^^^^
+
+The update pass reads ``u_lss`` and the node table word by word, one word
+(two subcarriers) a cycle, and runs two identical pipes, one for each
+subcarrier of the word. For each subcarrier:
+
+1. ``H2 = H1 * (cG + j sG)``:
+   ``H2.I = rnd(H1.I*cG - H1.Q*sG, 14)``,
+   ``H2.Q = rnd(H1.I*sG + H1.Q*cG, 14)``, each saturated to 13 bits.
+   ``H2`` is the estimate in the stored channel's phase frame.
+2. Smoothing, at half the estimate's scale:
+   ``d = H2 - 2 G`` (15 bits), ``G1 = sat(G + rnd(a * d, 9), 12)`` on each
+   part, with ``a = min(ALPHA, 256)`` (weight ``a / 256``) when the node's
+   ``VALID`` bit is set and ``a = 256`` when it is clear, so that the first
+   burst after a node is invalidated stores ``G1 = rshift(H2 + 1, 1)``.
+3. ``m = G1.I^2 + G1.Q^2`` (unsigned, 24 bits).
+4. Proposed loading ``L``: the largest ``b`` in 1 to 10 with
+   ``m >= TP(b)``, else 0, where ``TP(b) = min(rshift(THRESH(b) * sigma2, 4),
+   2^24 - 1)`` and ``THRESH(b)`` is the 16-bit SNR threshold in units of 1/4
+   (``|G|^2`` is a quarter of ``|H|^2``, hence the shift of 4). The ten
+   products are formed once a burst, before the first compare.
+5. Coefficient ``W = 2^20 / H2``, formed from ``G1``: if ``m = 0``,
+   ``W = 0``. Otherwise ``e`` is the position of the leading one of ``m``
+   (0 to 23), ``i`` the eight bits below it (``rshift(m * 2^(23-e), 15)``
+   modulo 256), ``q = RECIP(i) = rshift(2^24 / (256 + i) + 1, 1)`` (integer
+   division first; 16 bits, 16416 to 32768), and
+
+   - ``vI = G1.I * q``, ``vQ = -(G1.Q * q)``,
+   - ``W.I = sat(rnd(vI, e - 4), 14)`` and ``W.Q = sat(rnd(vQ, e - 4), 14)``
+     when ``e >= 4``, else ``sat(vI * 2^(4-e), 14)`` and likewise for Q.
+
+   ``W`` saturates for ``|G1|`` below about 64, where the loading is 0 in any
+   sensible threshold set.
+6. Current loading: ``C1 = P`` (the stored proposed loading) when the update
+   takes a commit for this node, else ``C1`` is the stored current loading.
+
+The pass writes, for word ``w``:
+
+- ``u_bcoef`` word ``w``: for each subcarrier 32 bits, ``W.I`` in bits 13:0,
+  ``W.Q`` in 27:14, ``C1`` in 31:28 (even subcarrier in 31:0).
+- node table word ``w``: ``G1`` always, ``C1`` only when a commit is taken,
+  ``L`` into the proposed field unless the node's proposal is held. Held and
+  committed are sampled once, at the start of the pass.
+
+At the end of the pass the node's ``VALID`` bit is set, and a taken commit
+bit is cleared.
+
+Lanes
+^^^^^
+
+Each lane takes one subcarrier of every payload beat, so lane ``j`` handles
+``k = 16 + 2w + j``. For payload symbol ``n`` (0 for the first of the burst):
+
+1. ``W`` and ``C1`` are read from ``u_bcoef`` word ``w``.
+2. ``Z0 = W * Y``: ``Z0.I = sat(rnd(W.I*Y.I - W.Q*Y.Q, 10), 16)``,
+   ``Z0.Q = sat(rnd(W.I*Y.Q + W.Q*Y.I, 10), 16)``.
+3. ``Z = rot(Z0, -(theta(n) + phi * (k - 256)))``, 16-bit output, then each
+   part saturated to 14 bits. ``Z`` has the constellation's peak at about
+   1024.
+4. Output: ``Z.I`` in bits 13:0, ``Z.Q`` in 27:14, ``C1`` in 31:28 (lane 0 in
+   bits 31:0 of ``m_axis_tdata``).
+5. Slicer and phase error: with ``b = C1``, the I axis carries
+   ``mI = (b + 1) / 2`` bits and the Q axis ``mQ = b / 2`` (integer
+   division). On an axis with ``m >= 1`` bits, the step is ``2048 / 2^m``,
+   ``idx = min(max(rshift(z + 1024, 11 - m), 0), 2^m - 1)`` and the decision
+   is ``D = -1024 + step/2 + idx * step``. On an axis with no bits ``D = 0``.
+   For ``b >= 1`` the lane adds ``Z * conj(D)`` to the symbol's error sum
+   ``E`` (``E.I += Z.I*D.I + Z.Q*D.Q``, ``E.Q += Z.Q*D.I - Z.I*D.Q``, 34-bit
+   parts, over both lanes and all 240 beats). Subcarriers with ``b = 0`` add
+   nothing.
+
+The constellations are peak-normalized square or rectangular QAM, with level
+spacing ``step`` on each axis. Loading 1 is BPSK on I, loading 2 QPSK, and
+loading 10 is 32 by 32 levels.
+
+Phase tracking
+^^^^^^^^^^^^^^
+
+The phase applied to payload symbol ``n`` is ``theta(n)``. The estimate is
+referred to the middle of the two probes, and payload symbol ``n`` lies
+``n + 1.5`` symbol periods after that point on the air interface (the
+FFT's 2.4 us processing gap is not air time). So, seeded from the probes,
+
+- ``theta(0) = thetaG + delta + rshift(delta, 1)`` and ``omega(0) = delta``,
+
+and for ``n >= 0``, with ``err(n)`` the error of symbol ``n``:
+
+- ``theta(n+1) = theta(n) + omega(n) + c(n)``,
+- ``omega(n+1) = omega(n) + f(n)``,
+- ``c(0) = f(0) = 0``, and for ``n >= 1`` ``c(n) = rshift(err(n-1), 2)``
+  and ``f(n) = rshift(err(n-1), 4)``,
+
+all as 16-bit angles. ``err(n) = angle(E(n))`` by the vectoring CORDIC, and 0
+when both parts of ``E(n)`` are 0. An estimate from symbol ``n`` therefore
+applies from symbol ``n + 2``, so the tracker never holds the stream between
+symbols.
+
+CORDIC
+^^^^^^
+
+Both CORDICs use the arctangent table (binary angles)
+``ATAN = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0``
+for iterations 0 to 15.
+
+Vectoring, ``vec(X, Y)`` with 34-bit ``X`` and ``Y``:
+
+1. ``s`` is the smallest shift in 0 to 12 for which ``rshift(X, s)`` and
+   ``rshift(Y, s)`` both lie in ``[-2^21, 2^21 - 1]``. ``x = rshift(X, s)``,
+   ``y = rshift(Y, s)`` (24-bit working width), follower ``(u, v) =
+   (9949, 0)`` (16-bit working width), ``z = 0``.
+2. If ``x < 0``: ``x = -x``, ``y = -y``, ``u = -u``, ``v = -v``,
+   ``z = 32768``.
+3. For ``i = 0`` to 15: if ``y >= 0``, ``x, y = x + rshift(y, i),
+   y - rshift(x, i)``, ``u, v = u + rshift(v, i), v - rshift(u, i)`` and
+   ``z = z + ATAN(i)``; else ``x, y = x - rshift(y, i), y + rshift(x, i)``,
+   ``u, v = u - rshift(v, i), v + rshift(u, i)`` and ``z = z - ATAN(i)``
+   (the right-hand sides use the values before the step).
+4. Outputs: the angle ``z``, the magnitude ``rshift(x * 39797, 16) * 2^s``
+   (34 bits unsigned), and the follower ``(u, v)``.
+
+Rotating, ``rot(V, A)`` with input width ``n`` (12 or 16) and angle ``A``:
+
+1. ``x = V.I * 4``, ``y = V.Q * 4`` (two guard bits; working width ``n + 4``),
+   ``z = A``. If the top two bits of ``A`` are ``01`` or ``10``: ``x = -x``,
+   ``y = -y``, ``z = A - 32768``.
+2. For ``i = 0`` to 13: if ``z >= 0`` (signed), ``x, y = x - rshift(y, i),
+   y + rshift(x, i)`` and ``z = z - ATAN(i)``; else ``x, y = x + rshift(y,
+   i), y - rshift(x, i)`` and ``z = z + ATAN(i)``.
+3. Output ``sat(rnd(x * 39797, 18), n)`` and likewise for ``y``.
+
+The angle ``-phi * (k - 256)`` is formed modulo 65536.
+
+Node table
+----------
+
+A node-table word holds two subcarriers. Each 32-bit half holds ``G.I``
+(bits 11:0), ``G.Q`` (23:12), the current loading (27:24) and the proposed
+loading (31:28), the even subcarrier in bits 31:0. Word ``w`` (0 to 239) of
+node ``n`` (0 to 15) sits in bank ``w mod 8`` at address ``30 n + w / 8``.
+
+- The macros' bit masks have one enable for each field of each subcarrier.
+  The update never writes the current loading except when it takes a commit.
+- The banks pair as (0, 1), (2, 3), (4, 5) and (6, 7). A pair shares address,
+  write data, mask and read and write enables, each bank has its own MEN, and
+  the pair's read select sits in its channel.
+- The update reads word ``w`` while it writes word ``w - D``, where ``D`` is
+  the pipeline's depth from the read request to the write request. ``D mod 8``
+  lies in 2 to 6, so no bank pair is used twice in one cycle. The RTL asserts
+  it.
+- A read request in cycle ``t`` returns data in cycle ``t + 4``. A write
+  request in cycle ``t`` is written at the end of cycle ``t + 1``.
+- AHB window accesses use bank cycles that neither the probe-B read nor the
+  update needs (both banks of the pair idle), so an update never waits.
+- The table is not reset. ``rx_rst_n`` declares it lost: every ``VALID`` bit
+  clears and ``STATUS.LOST`` is set, and software must write the nodes' current
+  loadings again before their next bursts (the stored channels are relearned
+  because ``VALID`` is clear).
+
+``u_lss`` and ``u_bcoef``
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both are one 256x64 macro with an input register row and an output register
+row, so a read request in cycle ``t`` returns data in cycle ``t + 3``.
+
+- ``u_bcoef`` holds ``HA`` from probe A to the end of probe B, then ``W`` and
+  the current loading from the update to the burst's last payload beat.
+  Probe A of the next burst writes it only after the previous burst's last
+  payload beat has read it, which the ingress order gives.
+- ``u_lss`` holds ``H1`` from probe B to the end of the update pass.
+- No macro is read and written in one cycle.
+
+Every macro's output goes straight into a flop row at its pins, because the
+read takes 6.4 to 6.6 ns at the slow corner. A_DLY is tied to 1 and the BIST
+inputs are tied off. The SRAM clock pins are clocked 0.3 to 0.5 ns ahead of
+their bank's registers.
+
+Latency and throughput
+----------------------
+
+The sequence from the last probe-B beat to the first payload beat, counted at
+the handshakes (the bench figure ``update_cycles``), must be at most 280
+cycles. The budget at ``LANES = 2``:
+
+==================================================================  ======
+step                                                                cycles
+==================================================================  ======
+handshake to ``bt`` (1), ``HA`` read and average (4)                     5
+ramp rotator (8) and the last ``S`` accumulation (2)                    10
+vectoring CORDIC, 3 iterations a cycle, less the early start (9 - 3)     6
+update pass, one word a cycle                                          240
+update pipe depth, read request to write request                        14
+last write request to the first payload handshake                        2
+total, against 280                                                     277
+==================================================================  ======
+
+The update's first reads are issued ``CS_LEAD`` (4) cycles before the
+CORDIC's last output, because the phase-frame rotation is the pipe's first
+stage after the reads. The measured figure is in the run records.
+
+The symbol rate is two subcarriers a cycle: the bench figure
+``symbol_cycles``, from one payload symbol's first beat to the next one's, is
+at most 240 cycles when the source is always valid and the sink always ready.
+Probe A and probe B follow each other with the stall for ``phi`` between them,
+which the FFT front end's burst format allows.
+
+Clocks, resets and modes
+------------------------
+
+============  ==========================  ========================================
+clock         period                      drives
+============  ==========================  ========================================
+``rx_clk``    8.51 ns (117.5 MHz)         datapath, sequencer, all SRAMs
+``hclk``      20 ns (50 MHz)              AHB-Lite slave, its registers, ``irq``
+============  ==========================  ========================================
+
+The clocks are asynchronous. Three crossings exist, each through a listed
+scheme:
+
+- the command channel from hclk to rx_clk (four-phase request and
+  acknowledge, two-flop synchronizers, held command and held response),
+- the event channel from rx_clk to hclk (four-phase, held event bits),
+- level status into hclk (two-flop synchronizers), among them the rx_clk
+  domain's reset state.
+
+Every flop is reset by its own domain's reset only, and no reset is taken
+into the other domain. Each reset is asserted asynchronously and released
+through a two-flop synchronizer in its own domain. In test mode the reset
+comes straight from the port.
+
+- ``rx_rst_n`` alone: the rx_clk domain stops at once, every burst in
+  progress is dropped, ``s_axis_tready`` and ``m_axis_tvalid`` are low, and
+  the node table is lost. The hclk side sees the reset within two hclk
+  cycles: a command in flight ends with an ERROR response, and every access
+  that needs the rx_clk side (node-table window, rx-side registers, COMMIT,
+  HOLD, INVALIDATE, APPLY) gets ERROR at once while it lasts. Registers on the
+  hclk side keep their values. ``STATUS.LOST`` is set.
+- ``hresetn`` alone: the hclk side returns to its reset values and
+  ``irq`` is low. The rx_clk side carries on undisturbed with the settings it
+  has. A command in flight may or may not be performed. An event that the rx
+  side had already offered is reported after the reset ends.
+- Minimum lengths: ``rx_rst_n`` 4 hclk periods (80 ns), ``hresetn`` 4 hclk
+  periods (80 ns). The first access may start in the first hclk cycle after
+  ``hresetn`` is released. The first beat is accepted no earlier than the
+  third rx_clk cycle after ``rx_rst_n`` is released.
+
+Mode ``func`` has ``test_mode = 0`` and ``scan_en = 0``. Mode ``shift`` has
+``test_mode = 1`` and ``scan_en = 1``, with both clocks at 50 ns from the
+tester. Capture runs the functional paths at the tester's clock, so func
+timing covers it. Clock gates are sg13g2_slgcp_1 behind a wrapper, with the
+scan enable on SCE. Each lane has its own gate, open from the first payload
+beat of a burst until its last output has left. The update pipes have one
+gate, open from the first probe-B beat until the update's last write.
+
+The block is one level, so there is no hierarchy to time flat.
+
+Test
+----
+
+Full scan. Every flop is a scan flop, the chains are stitched by placement
+after a first global placement, 8 chains, none mixing clocks, lengths within
+10% for each clock, none ending on a synchronizer's first stage. The SRAMs
+are outside the chains. The scan ports stand in the RTL with ``scan_out``
+tied low until stitching.
+
+Units
+-----
+
+============  ==============================================================
+instance      job
+============  ==============================================================
+u_rst         reset synchronizers, the test-mode bypass, rx reset state into hclk
+u_ingress     AXI4-Stream slave, symbol and burst framing, checks, ``s_axis_tready``
+u_ctl         burst sequencer, stalls, clock-gate enables, events and counters
+u_probe       LS estimates, ``PA``, ``PB``, ``R``, the probe average, ``u_bcoef`` use in the probes
+u_slope       ``C``, the vectoring CORDIC (``phi``, ``R``, ``S``), ``toff``, the ramp rotator
+u_coef        ``S``, noise and threshold products, the update pipes, ``u_lss`` use
+u_ntab        eight node-table banks in four pairs, bank registers, the arbiter
+u_lss         LS scratch bank
+u_bcoef       coefficient bank with its three users
+u_lane        equalize, rotate, output format, slicer and phase error, one a lane
+u_track       error sums, error angle, ``theta(n)`` and ``omega(n)``
+u_egress      output buffer, credits, AXI4-Stream master
+u_ahb         AHB-Lite slave, registers, command and event channels, rx-side registers
+============  ==============================================================
+
+Unit interfaces
+^^^^^^^^^^^^^^^
+
+The signals between units are declared in the top level. Every unit output
+below is driven from a register unless it is called combinational. Cycle
+counts are in rx_clk cycles, and "cycle ``t``" is the cycle in which a
+signal is high.
+
+Ingress beats (``bt_*``), from u_ingress:
+
+- A forwarded beat is ``bt_valid`` for one cycle, one cycle after its
+  handshake, with ``bt_type``, ``bt_idx`` (0 to 239), ``bt_data``,
+  ``bt_node`` (the burst's node), ``bt_first_sym`` and ``bt_last_sym`` (payload
+  beats of the burst's first and last symbol), ``bt_last`` (the beat that ends
+  a forwarded symbol) and ``bt_cut`` (with ``bt_last``, the payload symbol was
+  cut short). Probe beats are forwarded only while their symbol is well
+  formed, so ``bt_last`` on a probe beat means a good probe.
+- ``ev_abort`` is a one-cycle pulse when a burst is aborted, ``ev_format`` a
+  one-cycle pulse for every malformed symbol.
+- After the good last beat of probe A and of probe B the ingress holds
+  ``s_axis_tready`` low until a ``resume`` pulse from u_ctl. It takes the
+  resume in the cycle after the pulse (``s_axis_tready`` may be high in that
+  cycle).
+- While a payload symbol may come, ``s_axis_tready`` also needs
+  ``credit_ok`` (registered in u_egress). ``credit_ok`` high in a cycle means
+  that the buffer can take this beat and the next one as well.
+
+Sequencer, u_ctl:
+
+- ``resume`` after probe A: in the cycle after ``phi_valid``.
+- ``upd_start``: one cycle, in the cycle after ``post_early``. ``resume``
+  after probe B: in the cycle after ``upd_done``.
+- ``take_set``: a pulse with the first beat of probe A (u_ahb moves the
+  applied set into use).
+- ``upd_clk_en``: high from the last beat of probe A until two cycles after
+  ``upd_done`` (or an abort). ``lane_clk_en``: high from the resume after the
+  update until ``LAT_LANE + 4`` cycles after the last payload beat of the
+  burst (last symbol's ``bt_last``, a cut, or a new probe A).
+- ``ev_burst`` pulses with ``upd_done``. ``burst_count`` counts updates,
+  ``last_node`` is the node of the last update, ``format_count`` counts
+  ``ev_format`` and saturates.
+- An abort during probe A or probe B cancels any wait for ``phi_valid`` and
+  leaves no update. An abort cannot come between probe B's good last beat and
+  the update, because the ingress accepts nothing in that time.
+
+Probe, u_probe:
+
+- Probe A beat ``w`` (``bt``): ``pr_req``, ``pr_we`` and ``pr_addr = w``,
+  ``pr_wdata = HA`` word, combinational in the ``bt`` cycle. The estimate
+  stream carries ``HA`` for the beat ``LAT_PROBE_A`` cycles after ``bt``
+  (``est_type_b = 0``).
+- Probe B beat ``w``: a read request in the ``bt`` cycle (combinational);
+  ``bc_rdata`` holds ``HA`` three cycles later. The estimate stream carries
+  the average ``H`` ``LAT_PROBE_B`` cycles after ``bt`` (``est_type_b = 1``).
+- ``ps_valid`` pulses once the sums over probe B are final, with ``r_i``,
+  ``r_q`` and ``p_sum = PA + PB`` held until the next probe B ends. Sums
+  restart at beat 0 of each probe.
+
+Slope, u_slope:
+
+- ``phi`` is held from ``phi_valid`` (a pulse at most 12 cycles after the
+  last probe-A estimate) until the next burst's ``phi_valid``.
+  ``toff_valid`` pulses with ``toff_data = -phi``.
+- The derotated stream ``hp_*`` carries ``H1`` exactly ``LAT_SLOPE_ROT``
+  cycles after the probe-B estimate of the same beat.
+- After both ``ps_valid`` and ``ss_valid``: ``post_valid`` pulses when
+  ``r_mag``, ``delta``, ``theta_g``, ``cos_g`` and ``sin_g`` are all valid,
+  and ``post_early`` pulses exactly ``CS_LEAD`` cycles before it. All hold
+  until the next burst's ``post_valid``.
+
+Update, u_coef (on the gated update clock):
+
+- During probe B it issues a node-table read of word ``w`` of ``bt_node`` so
+  that the data meets ``hp`` of beat ``w``, writes ``H1`` to ``u_lss`` word
+  ``w``, and accumulates ``S``. ``ss_valid`` pulses at most 2 cycles after
+  the last ``hp`` beat, with ``s_i`` and ``s_q`` held.
+- ``upd_start``: the pass issues read requests for words 0 to 239 in 240
+  consecutive cycles, the first in the cycle after ``upd_start``. It must not
+  use ``cos_g`` and ``sin_g`` earlier than ``CS_LEAD`` cycles after its first
+  read request, and must have formed the threshold products before its first
+  compare (``sigma2`` from ``p_sum`` and ``r_mag``, valid with
+  ``post_valid``).
+- Writes: ``nt_wr_*`` for node ``upd_node``, with field enables
+  ``nt_wr_fen = {prop_odd, cur_odd, g_odd, prop_even, cur_even, g_even}``,
+  and ``cf_*`` for ``u_bcoef``, word ``w`` in the same cycle for both.
+- ``upd_done`` pulses in the cycle of the last write request.
+  ``upd_busy`` is high from ``upd_start`` to ``upd_done``, with ``upd_node``.
+  ``commit_taken`` and ``valid_set`` pulse with ``upd_done`` (for
+  ``upd_node``). ``sigma2`` holds the last update's value.
+
+Node table, u_ntab:
+
+- ``rd_req`` with ``rd_node`` and ``rd_word`` in cycle ``t`` gives
+  ``rd_data`` in cycle ``t + 4`` (held until the next read returns).
+- ``wr_req`` with its fields in cycle ``t`` writes at the end of ``t + 1``.
+- The window port holds ``win_req`` and its fields until ``win_ack`` (a
+  one-cycle pulse, with ``win_rdata`` for a read). The arbiter serves it in
+  a cycle where neither ``rd_req`` nor ``wr_req`` uses the target's bank pair.
+
+Banks, u_lss and u_bcoef:
+
+- A request in cycle ``t`` (``req``/``we``) reads with data in ``t + 3``, or
+  writes at the end of ``t + 1``. u_bcoef takes ``cf_*`` (write only),
+  ``pr_*`` (read or write) and ``pl_*`` (read only, payload beat ``w``), which
+  never meet.
+
+Lanes, u_lane (lane ``j`` on its gated clock):
+
+- Payload beat ``w`` arrives as ``bt_valid`` with ``bt_y`` (the lane's
+  subcarrier), ``bt_tag`` (``{tlast, tuser[7:0]}`` for the output beat) and
+  ``theta`` and ``phi`` of the symbol. ``bc_rdata`` holds its ``W`` and
+  ``C1`` three cycles later.
+- ``z_valid`` with ``z_data`` and ``z_tag`` comes out exactly ``LAT_LANE``
+  cycles after ``bt_valid``; the lanes are identical, so their outputs are
+  aligned.
+- ``pe_valid`` with ``pe_i``, ``pe_q`` carries the beat's ``Z conj(D)`` (0
+  for loading 0), and ``pe_last`` marks the last beat of a symbol.
+
+Tracking, u_track:
+
+- ``theta`` is ``theta(n)`` for the payload symbol whose beats are in
+  ``bt``. It is seeded at ``post_valid`` and moves to ``theta(n+1)`` in the
+  cycle after the ``bt_last`` beat of symbol ``n``. ``err(n)`` must be ready
+  before the last beat of symbol ``n + 1`` reaches ``bt``.
+
+Egress, u_egress:
+
+- Takes ``z_*`` into a buffer of ``EGRESS_DEPTH`` beats and drives
+  ``m_axis_*`` from registers. It counts a payload beat from its ``bt_valid``
+  until the beat leaves, and keeps ``credit_ok`` for the ingress.
+
+AHB, u_ahb:
+
+- The hclk side, the command channel (four-phase ``req``/``ack`` with held
+  command and response), the event channel (``ev_burst``, ``ev_format``) and
+  the rx-side registers: ``alpha`` and ``thresh`` in use (taken from the
+  applied set at ``take_set``), ``node_hold``, ``node_commit`` (cleared by
+  ``commit_taken`` for ``upd_node``), ``node_valid`` (set by ``valid_set`` for
+  ``upd_node``). Window accesses go to u_ntab through ``win_*``, writes to
+  the node under update waiting for ``upd_busy`` to fall.
