@@ -132,3 +132,92 @@ Second review
        burst's common phase and ramp
      - ``phase`` and ``workload``: the model forms ``W`` from the smoothed
        channel and the bench compares every output exactly
+
+Review of the specification
+---------------------------
+
+The specification changed the plan's architecture in places (the slope from
+probe A with probe B derotated as it arrives, four-phase channels with no
+reset crossing a domain, an output buffer with credits), so it was reviewed
+again in the same way before the units were integrated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - After hresetn alone, a command that the rx side still holds is
+       executed late and its acknowledge ends a new access
+     - blocking
+     - the rx side drops a command that it has not executed when the request
+       falls, and the hclk side starts a command only with the old
+       acknowledge low
+     - ``reset_h``: hresetn while a window write waits for an update
+   * - The first AHB transfer after hresetn is taken while the slave is
+       still in reset
+     - blocking
+     - the reset ends two hclk cycles after the port rises, the interconnect
+       must not address the block before then, and the integration notes say
+       so
+     - ``reset_h``: an access in the first cycle after the reset ends
+   * - The drop rule after an early tlast throws away the next good burst
+     - serious
+     - only the rest of the erroneous symbol is dropped
+     - ``malformed``: early tlast followed at once by a good burst
+   * - The average of the probes shrinks by cos(delta/2)
+     - serious
+     - the step between the probes is specified up to 15 degrees a symbol
+       (loss under 0.9%); no fix in the datapath
+     - ``phase``: a step of 15 degrees, exact decisions at loading 10
+   * - The sign of the timing offset was reversed
+     - serious
+     - DFT convention stated, ``toff_data`` positive for a late window
+     - ``phase``: a known late window gives a positive ``toff_data``
+   * - The 280-cycle budget relies on a stall between the probes
+     - serious
+     - the stall is an interface requirement on the FFT front end, whose
+       symbol period leaves idle time after each symbol; it is stated in the
+       interface notes and does not count in ``update_cycles``
+     - ``workload`` figure
+   * - A 16-bit slope leaves up to one degree of ramp at the band edges once
+       bursts are smoothed together
+     - serious
+     - the slope is carried as a 20-bit angle and each subcarrier's ramp is
+       rounded to 16 bits
+     - ``phase``: fractional timing offsets that change between bursts
+   * - Floorplan, grid and clock tree were not in the specification
+     - serious
+     - the physical notes (Ponokai-UBR physical design) derive them
+     - flow runs in the run records
+   * - An event acknowledged just before hresetn is lost, contrary to the text
+     - minor
+     - the text now says so
+     - ``reset_h``
+   * - Requests that meet without a stated outcome (STATUS clear against an
+       event, APPLY against probe A, COMMIT or HOLD just before a pass, a
+       window write between the probe-B read and the update)
+     - minor
+     - outcomes stated; window, COMMIT, HOLD and VALID writes for the burst's
+       node wait from its first probe-B beat
+     - ``ahb``
+   * - Burst order after a probe A without probe B, or after a last symbol,
+       is ambiguous
+     - minor
+     - both defined as malformed (FORMAT set)
+     - ``malformed``
+   * - Loadings 11 to 15 written through the window reach the slicer
+     - minor
+     - sliced as 10
+     - ``nodes``
+   * - STATUS.LOST is missed when both resets are released together
+     - minor
+     - LOST is set while RXRST is 1, and RXRST's synchronizer resets to 1
+     - ``reset_rx``: both resets together
+   * - Wording (irq, gate timing, output scale), and a subcarrier with m = 0
+       getting loading 10 when sigma2 is 0
+     - minor
+     - text corrected; the loading compare is strict, so m = 0 gives 0
+     - ``nodes``

@@ -64,7 +64,7 @@ Each output beat carries two subcarriers of a payload symbol, lane 0 in bits
 =========  =====================================================
 bits       content of one 32-bit half
 =========  =====================================================
-13:0       equalized I, constellation peak at about 1024
+13:0       equalized I, a probe-amplitude point at 1024
 27:14      equalized Q
 31:28      current loading of the subcarrier, 0 to 10
 =========  =====================================================
@@ -83,10 +83,11 @@ bit        ``m_axis_tuser``
 that ends a symbol cut short. Output beats keep the input order. The output
 holds ``m_axis_tvalid`` and its data until ``m_axis_tready`` is high.
 
-``toff_data`` is the negated slope angle, the timing offset of the burst in
-units of 1/128 sample, and ``toff_valid`` is high for one cycle once probe A
-of a burst has been checked and measured. The FFT front end applies it from
-its next burst.
+``toff_data`` is the timing offset of the burst in units of 1/128 sample,
+positive when the FFT window starts late, and ``toff_valid`` is high for one
+cycle once probe A of a burst has been checked and measured. The FFT front
+end applies it from its next burst, moving its window by the offset rounded
+to whole samples.
 
 AHB-Lite slave
 --------------
@@ -131,8 +132,9 @@ THRESH(b) is at ``0x40 + 4 (b - 1)``. Its reset values are 45, 90, 179, 357,
 - ``STATUS.BURST`` is set when an update pass completes, ``STATUS.FORMAT``
   when a malformed symbol is seen, and ``STATUS.LOST`` when the rx_clk domain
   enters reset (the node table is lost). ``STATUS.RXRST`` is 1 while the
-  rx_clk domain is in reset. ``irq`` is the OR of ``STATUS[2:0]`` and
-  ``IRQ_ENABLE[2:0]``, from a register.
+  rx_clk domain is in reset, and ``STATUS.LOST`` is set in every cycle in
+  which it is 1. ``irq`` is high when any of ``STATUS[2:0]`` is set with its
+  ``IRQ_ENABLE`` bit, from a register.
 - ALPHA and THRESH are a shadow set on the hclk side. Writing CTRL.APPLY
   copies the whole set to the rx_clk side, and the next probe A to start
   takes it, so a burst never uses half a set. ALPHA values above 256 act as
@@ -151,12 +153,13 @@ follows.
 =====================================================  ==============================================================
 case                                                   outcome
 =====================================================  ==============================================================
-window write to the node under update                  waits until the pass has written its last word, then writes
+window write to the node of the burst in progress      waits from the burst's first probe-B beat until the pass has
+                                                       written its last word (or the burst is aborted), then writes
 window read of the node under update                   runs at once in a free bank cycle and returns either the old
                                                        or the new word of that subcarrier (the order is free)
 window access to another node during an update         runs at once in a free bank cycle
-COMMIT, HOLD or VALID write with the bit of the node   waits until the pass has written its last word, then takes
-under update set                                       effect
+COMMIT, HOLD or VALID write with the bit of the node   waits, as a window write does, then takes effect
+of the burst in progress set
 COMMIT bit set before an update of that node starts    that update takes it whole: all 240 words use and store the
                                                        proposed loading as current, and the bit clears at its end
 COMMIT bit set while an update of that node runs       the write waits for the pass to end, so the next update takes it
@@ -164,6 +167,10 @@ HOLD bit of a node set when its update starts          the pass writes no propos
 APPLY during a burst                                   the set is taken by the next probe A, never within a burst
 threshold or ALPHA write between APPLYs                only the shadow changes, the rx_clk side is unchanged
 ``rx_rst_n`` during a window access                    the access ends with ERROR, the word may or may not be written
+STATUS write 1 to clear in the cycle of a new event    the bit stays set (the event wins)
+APPLY in the cycle of a probe A's first beat           that probe A takes the older set, the next one the new set
+COMMIT or HOLD write just before a pass starts         the pass sees the new value, because it samples in its first
+                                                       cycle and such writes wait from probe B on
 ``hresetn`` during an rx access                        the access may or may not be performed
 update of a node and a burst of another node           never overlap, because bursts are processed one at a time
 =====================================================  ==============================================================

@@ -77,16 +77,19 @@ symbol the burst is aborted:
   of a payload symbol (``j >= 1``) forwards beat ``j`` with
   ``m_axis_tlast`` and ``m_axis_tuser[6]`` set, and no later beat of it, so
   every forwarded symbol ends with ``m_axis_tlast``.
-- The ingress then drops beats up to and including the next one with
-  ``s_axis_tlast``, except after a missing tlast on beat 239, where the
-  symbol is taken as ended. It then drops whole symbols (up to
-  ``s_axis_tlast``) until a symbol starts whose first beat is probe A. Dropped
-  beats are accepted at full rate.
+- The ingress then drops the rest of the symbol: the beats after the
+  erroneous one, up to and including the first with ``s_axis_tlast``. There
+  is no such rest when the erroneous beat itself carried ``s_axis_tlast`` or
+  was beat 239. It then drops whole symbols (each up to ``s_axis_tlast``)
+  until a symbol starts whose first beat is probe A. Dropped beats are
+  accepted at full rate.
 - ``STATUS.FORMAT`` is set and ``FORMAT_COUNT`` increments.
 
 A probe A symbol at any symbol start begins a new burst. If the old burst was
-still waiting for a payload symbol, ``STATUS.FORMAT`` is set and counted, and
-the old burst ends without a last-symbol mark.
+still waiting for probe B or a payload symbol, ``STATUS.FORMAT`` is set and
+counted, and the old burst ends without a last-symbol mark. After a payload
+symbol marked last, the burst has ended, so a payload or probe-B symbol
+there is out of order.
 
 Function
 --------
@@ -102,13 +105,22 @@ saturates to 12 bits (``-(-2048)`` gives 2047). The unit accumulates
   ``C.I += I1*I0 + Q1*Q0``, ``C.Q += Q1*I0 - I1*Q0``).
 
 ``HA`` is written to ``u_bcoef`` word ``w`` for beat ``w``. After the last
-beat, the vectoring CORDIC gives the slope ``phi = angle(C)``, the phase step
-from one subcarrier to the next. ``toff_data = -phi`` (16 bits) is the timing
-offset in units of 1/128 sample (a window that is late by ``t`` samples gives
-``phi = -128 t``), and ``toff_valid`` is high for one cycle with it, once for
-each burst whose probe A is well formed. The FFT front end applies it from its
-next burst, in whole samples, so the payload of the same burst still carries
-the full phase ramp, and the lanes remove it.
+beat, the vectoring CORDIC gives the slope ``phi``, the phase step from one
+subcarrier to the next, as its 20-bit angle ``z`` (full circle ``2^20``),
+because a 16-bit slope leaves up to one degree of ramp at the band edges
+once bursts with different rounding are smoothed together. The ramp of
+subcarrier ``k`` is the 16-bit angle
+``ramp(k) = rshift(phi * (k - 256) + 8, 4)`` modulo 65536.
+
+With the forward DFT ``X(k) = sum x(n) e^(-j 2 pi k n / 512)``, a window
+that starts ``t`` samples late gives ``Y(k) = e^(+j 2 pi k t / 512) X(k)``,
+so ``phi = 2048 t`` in 20-bit units. ``toff_data = rshift(phi + 8, 4)``
+(16 bits) is the timing offset in units of 1/128 sample: positive means that
+the window is late and must move earlier. ``toff_valid`` is high for one
+cycle with it, once for each burst whose probe A is well formed. The FFT
+front end applies it from its next burst, in whole samples, so the payload
+of the same burst still carries the full phase ramp, and the lanes remove
+it.
 
 The ingress holds ``s_axis_tready`` low after the last beat of probe A until
 ``phi`` is known (at most 16 cycles), because probe B is derotated as it
@@ -126,17 +138,23 @@ A), and ``HA(k)`` is read back from ``u_bcoef``. The unit accumulates
 
 The average is ``H(k) = rshift(HA(k) + HB(k) + 1, 1)`` on each part (12
 bits). It is derotated by the phase ramp with the rotating CORDIC:
-``H1(k) = rot(H(k), -phi * (k - 256))``, with 12-bit output, and ``H1`` is
-written to ``u_lss`` word ``w``. In the same pass the node's stored channel
+``H1(k) = rot(H(k), -ramp(k))``, with 12-bit output, and ``H1`` is written
+to ``u_lss`` word ``w``.
+
+The average is taken without removing the phase step ``delta`` between the
+probes, so its magnitude is ``|H| cos(delta / 2)``. The receiver is
+specified for ``|delta|`` up to 15 degrees a symbol, where the loss is under
+0.9% (8 of the 32 units of margin of the outer level at loading 10). In the same pass the node's stored channel
 ``G(k)`` is read from the node table, and
 
 - ``S = sum H1(k) conj(G(k))`` (34-bit signed parts, as for ``R``).
 
 After the last beat the vectoring CORDIC gives, in any order:
 
-- ``|R|`` and ``delta = angle(R)``, the phase step from probe A to probe B,
-- ``thetaG = angle(S)``, the phase of this burst's estimate against the stored
-  channel, with the follower output ``(cG, sG)``, which is
+- ``|R|`` and ``delta``, the 16-bit angle of ``R``, the phase step from
+  probe A to probe B,
+- ``thetaG``, the 16-bit angle of ``S``, the phase of this burst's estimate
+  against the stored channel, with the follower output ``(cG, sG)``, which is
   ``2^14 (cos thetaG, -sin thetaG)`` to within the CORDIC's precision.
 
 The noise is ``N = max(0, PA + PB - 2 |R|)``, which is the energy of
@@ -162,7 +180,7 @@ subcarrier of the word. For each subcarrier:
    burst after a node is invalidated stores ``G1 = rshift(H2 + 1, 1)``.
 3. ``m = G1.I^2 + G1.Q^2`` (unsigned, 24 bits).
 4. Proposed loading ``L``: the largest ``b`` in 1 to 10 with
-   ``m >= TP(b)``, else 0, where ``TP(b) = min(rshift(THRESH(b) * sigma2, 4),
+   ``m > TP(b)``, else 0 (so ``m = 0`` always gives 0), where ``TP(b) = min(rshift(THRESH(b) * sigma2, 4),
    2^24 - 1)`` and ``THRESH(b)`` is the 16-bit SNR threshold in units of 1/4
    (``|G|^2`` is a quarter of ``|H|^2``, hence the shift of 4). The ten
    products are formed once a burst, before the first compare.
@@ -186,8 +204,8 @@ The pass writes, for word ``w``:
 - ``u_bcoef`` word ``w``: for each subcarrier 32 bits, ``W.I`` in bits 13:0,
   ``W.Q`` in 27:14, ``C1`` in 31:28 (even subcarrier in 31:0).
 - node table word ``w``: ``G1`` always, ``C1`` only when a commit is taken,
-  ``L`` into the proposed field unless the node's proposal is held. Held and
-  committed are sampled once, at the start of the pass.
+  ``L`` into the proposed field unless the node's proposal is held. Held,
+  committed and ``VALID`` are sampled once, in the first cycle of the pass.
 
 At the end of the pass the node's ``VALID`` bit is set, and a taken commit
 bit is cleared.
@@ -201,9 +219,9 @@ Each lane takes one subcarrier of every payload beat, so lane ``j`` handles
 1. ``W`` and ``C1`` are read from ``u_bcoef`` word ``w``.
 2. ``Z0 = W * Y``: ``Z0.I = sat(rnd(W.I*Y.I - W.Q*Y.Q, 10), 16)``,
    ``Z0.Q = sat(rnd(W.I*Y.Q + W.Q*Y.I, 10), 16)``.
-3. ``Z = rot(Z0, -(theta(n) + phi * (k - 256)))``, 16-bit output, then each
-   part saturated to 14 bits. ``Z`` has the constellation's peak at about
-   1024.
+3. ``Z = rot(Z0, -(theta(n) + ramp(k)))``, 16-bit output, then each part
+   saturated to 14 bits. A probe-amplitude point (1.0) comes out at 1024,
+   and the outer constellation level is ``1024 - step/2``.
 4. Output: ``Z.I`` in bits 13:0, ``Z.Q`` in 27:14, ``C1`` in 31:28 (lane 0 in
    bits 31:0 of ``m_axis_tdata``).
 5. Slicer and phase error: with ``b = C1``, the I axis carries
@@ -214,7 +232,8 @@ Each lane takes one subcarrier of every payload beat, so lane ``j`` handles
    For ``b >= 1`` the lane adds ``Z * conj(D)`` to the symbol's error sum
    ``E`` (``E.I += Z.I*D.I + Z.Q*D.Q``, ``E.Q += Z.Q*D.I - Z.I*D.Q``, 34-bit
    parts, over both lanes and all 240 beats). Subcarriers with ``b = 0`` add
-   nothing.
+   nothing. A loading of 11 to 15, which only a window write can store, is
+   sliced as 10 and passed to the output as stored.
 
 The constellations are peak-normalized square or rectangular QAM, with level
 spacing ``step`` on each axis. Loading 1 is BPSK on I, loading 2 QPSK, and
@@ -237,33 +256,38 @@ and for ``n >= 0``, with ``err(n)`` the error of symbol ``n``:
 - ``c(0) = f(0) = 0``, and for ``n >= 1`` ``c(n) = rshift(err(n-1), 2)``
   and ``f(n) = rshift(err(n-1), 4)``,
 
-all as 16-bit angles. ``err(n) = angle(E(n))`` by the vectoring CORDIC, and 0
-when both parts of ``E(n)`` are 0. An estimate from symbol ``n`` therefore
+all as 16-bit angles. ``err(n)`` is the 16-bit angle of ``E(n)`` from the
+vectoring CORDIC, and 0 when both parts of ``E(n)`` are 0. An estimate from symbol ``n`` therefore
 applies from symbol ``n + 2``, so the tracker never holds the stream between
 symbols.
 
 CORDIC
 ^^^^^^
 
-Both CORDICs use the arctangent table (binary angles)
+The rotating CORDIC uses the 16-bit arctangent table
 ``ATAN = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0``
-for iterations 0 to 15.
+for iterations 0 to 15, and the vectoring CORDIC the 20-bit table
+``ATAN20 = 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326,
+163, 81, 41, 20, 10, 5, 3, 1, 1, 0`` for iterations 0 to 19 (each is
+``round(atan(2^-i) * 2^N / (2 pi))``).
 
 Vectoring, ``vec(X, Y)`` with 34-bit ``X`` and ``Y``:
 
 1. ``s`` is the smallest shift in 0 to 12 for which ``rshift(X, s)`` and
    ``rshift(Y, s)`` both lie in ``[-2^21, 2^21 - 1]``. ``x = rshift(X, s)``,
    ``y = rshift(Y, s)`` (24-bit working width), follower ``(u, v) =
-   (9949, 0)`` (16-bit working width), ``z = 0``.
+   (9949, 0)`` (16-bit working width), ``z = 0`` (20 bits, modulo ``2^20``).
 2. If ``x < 0``: ``x = -x``, ``y = -y``, ``u = -u``, ``v = -v``,
-   ``z = 32768``.
-3. For ``i = 0`` to 15: if ``y >= 0``, ``x, y = x + rshift(y, i),
+   ``z = 524288``.
+3. For ``i = 0`` to 19: if ``y >= 0``, ``x, y = x + rshift(y, i),
    y - rshift(x, i)``, ``u, v = u + rshift(v, i), v - rshift(u, i)`` and
-   ``z = z + ATAN(i)``; else ``x, y = x - rshift(y, i), y + rshift(x, i)``,
-   ``u, v = u - rshift(v, i), v + rshift(u, i)`` and ``z = z - ATAN(i)``
+   ``z = z + ATAN20(i)``; else ``x, y = x - rshift(y, i), y + rshift(x, i)``,
+   ``u, v = u - rshift(v, i), v + rshift(u, i)`` and ``z = z - ATAN20(i)``
    (the right-hand sides use the values before the step).
-4. Outputs: the angle ``z``, the magnitude ``rshift(x * 39797, 16) * 2^s``
-   (34 bits unsigned), and the follower ``(u, v)``.
+4. Outputs: the 20-bit angle ``z``, the 16-bit angle
+   ``rshift(z + 8, 4)`` modulo 65536, the magnitude
+   ``rshift(x * 39797, 16) * 2^s`` (34 bits unsigned), and the follower
+   ``(u, v)``.
 
 Rotating, ``rot(V, A)`` with input width ``n`` (12 or 16) and angle ``A``:
 
@@ -275,7 +299,7 @@ Rotating, ``rot(V, A)`` with input width ``n`` (12 or 16) and angle ``A``:
    i), y - rshift(x, i)`` and ``z = z + ATAN(i)``.
 3. Output ``sat(rnd(x * 39797, 18), n)`` and likewise for ``y``.
 
-The angle ``-phi * (k - 256)`` is formed modulo 65536.
+The rotating CORDIC runs 14 iterations, the vectoring CORDIC 20.
 
 Node table
 ----------
@@ -333,11 +357,11 @@ step                                                                cycles
 ==================================================================  ======
 handshake to ``bt`` (1), ``HA`` read and average (4)                     5
 ramp rotator (8) and the last ``S`` accumulation (2)                    10
-vectoring CORDIC, 3 iterations a cycle, less the early start (9 - 3)     6
+vectoring CORDIC at 3 iterations a cycle, less the early start           7
 update pass, one word a cycle                                          240
 update pipe depth, read request to write request                        14
 last write request to the first payload handshake                        2
-total, against 280                                                     277
+total, against 280                                                     278
 ==================================================================  ======
 
 The update's first reads are issued ``CS_LEAD`` (4) cycles before the
@@ -347,8 +371,12 @@ stage after the reads. The measured figure is in the run records.
 The symbol rate is two subcarriers a cycle: the bench figure
 ``symbol_cycles``, from one payload symbol's first beat to the next one's, is
 at most 240 cycles when the source is always valid and the sink always ready.
-Probe A and probe B follow each other with the stall for ``phi`` between them,
-which the FFT front end's burst format allows.
+Between probe A and probe B the receiver stalls the stream for up to 16
+cycles while ``phi`` is formed. This is an interface requirement on the FFT
+front end: its symbol period (at least 5.12 us, over 600 rx_clk cycles, for
+512 samples at 100 MHz) leaves idle time after each symbol's 240 beats, so
+the stall only delays probe B within it. The stall does not count in
+``update_cycles``.
 
 Clocks, resets and modes
 ------------------------
@@ -383,20 +411,30 @@ comes straight from the port.
   hclk side keep their values. ``STATUS.LOST`` is set.
 - ``hresetn`` alone: the hclk side returns to its reset values and
   ``irq`` is low. The rx_clk side carries on undisturbed with the settings it
-  has. A command in flight may or may not be performed. An event that the rx
-  side had already offered is reported after the reset ends.
+  has. A command in flight may or may not be performed: the rx side drops a
+  command that it has not yet executed when it sees the request fall, and
+  after the reset the hclk side starts a new command only once it sees the
+  old acknowledge low (the access waits). An event that the rx side offered
+  and the hclk side had not yet acknowledged is reported after the reset; one
+  acknowledged before the reset is lost with STATUS.
 - Minimum lengths: ``rx_rst_n`` 4 hclk periods (80 ns), ``hresetn`` 4 hclk
-  periods (80 ns). The first access may start in the first hclk cycle after
-  ``hresetn`` is released. The first beat is accepted no earlier than the
-  third rx_clk cycle after ``rx_rst_n`` is released.
+  periods (80 ns). Each reset ends two cycles of its own clock after its
+  port is released (the synchronizer), and until then its port accepts
+  nothing: ``s_axis_tready`` is low, and the interconnect must not start an
+  AHB transfer to the block before the third rising edge of hclk after
+  ``hresetn`` rises. An access in that first cycle after the reset ends is
+  served normally.
+- ``STATUS.LOST`` is set in every hclk cycle in which ``STATUS.RXRST`` is 1.
+  The synchronizer that gives ``RXRST`` resets to 1, so a power-up with both
+  resets released together also reports the lost table.
 
 Mode ``func`` has ``test_mode = 0`` and ``scan_en = 0``. Mode ``shift`` has
 ``test_mode = 1`` and ``scan_en = 1``, with both clocks at 50 ns from the
 tester. Capture runs the functional paths at the tester's clock, so func
 timing covers it. Clock gates are sg13g2_slgcp_1 behind a wrapper, with the
-scan enable on SCE. Each lane has its own gate, open from the first payload
-beat of a burst until its last output has left. The update pipes have one
-gate, open from the first probe-B beat until the update's last write.
+scan enable on SCE. Each lane has its own gate, open from the end of the
+update until its last output has left. The update pipes have one gate, open
+from the end of probe A until two cycles after the update's last write.
 
 The block is one level, so there is no hierarchy to time flat.
 
@@ -492,7 +530,7 @@ Slope, u_slope:
 
 - ``phi`` is held from ``phi_valid`` (a pulse at most 12 cycles after the
   last probe-A estimate) until the next burst's ``phi_valid``.
-  ``toff_valid`` pulses with ``toff_data = -phi``.
+  ``toff_valid`` pulses with ``toff_data = rshift(phi + 8, 4)``.
 - The derotated stream ``hp_*`` carries ``H1`` exactly ``LAT_SLOPE_ROT``
   cycles after the probe-B estimate of the same beat.
 - After both ``ps_valid`` and ``ss_valid``: ``post_valid`` pulses when
@@ -516,7 +554,11 @@ Update, u_coef (on the gated update clock):
   ``nt_wr_fen = {prop_odd, cur_odd, g_odd, prop_even, cur_even, g_even}``,
   and ``cf_*`` for ``u_bcoef``, word ``w`` in the same cycle for both.
 - ``upd_done`` pulses in the cycle of the last write request.
-  ``upd_busy`` is high from ``upd_start`` to ``upd_done``, with ``upd_node``.
+  ``upd_busy`` is high from the first probe-B beat of a burst until
+  ``upd_done`` (or until the burst is aborted), with ``upd_node``, so that a
+  window write to the burst's node cannot fall between the probe-B read of
+  ``G`` and the update. Held, committed and ``VALID`` are sampled in the
+  first cycle of the pass.
   ``commit_taken`` and ``valid_set`` pulse with ``upd_done`` (for
   ``upd_node``). ``sigma2`` holds the last update's value.
 
