@@ -19,6 +19,12 @@ module ubr_cordic_tb;
     return longint'(table_values[iteration]);
   endfunction
 
+  function automatic longint atan20_table(input int iteration);
+    int table_values [18] = '{131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10,
+                              5, 3, 1};
+    return longint'(table_values[iteration]);
+  endfunction
+
   function automatic longint wrap16(input longint value);
     return longint'(shortint'(value));
   endfunction
@@ -88,26 +94,26 @@ module ubr_cordic_tb;
       y = -y;
       u = -u;
       v = -v;
-      z = 32768;
+      z = 524288;
     end
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 18; i++) begin
       if (y >= 0) begin
         xn = x + (y >>> i);
         y = y - (x >>> i);
         un = u + (v >>> i);
         v = v - (u >>> i);
-        z = z + atan_table(i);
+        z = z + atan20_table(i);
       end else begin
         xn = x - (y >>> i);
         y = y + (x >>> i);
         un = u - (v >>> i);
         v = v + (u >>> i);
-        z = z - atan_table(i);
+        z = z - atan20_table(i);
       end
       x = xn;
       u = un;
     end
-    angle = z & 64'hFFFF;
+    angle = z & 64'hFFFFF;
     mag = ((x * 39797) >>> 16) <<< s;
     u_out = u & 64'hFFFF;
     v_out = v & 64'hFFFF;
@@ -157,7 +163,7 @@ module ubr_cordic_tb;
   logic [33:0] vec_in_x = '0;
   logic [33:0] vec_in_y = '0;
   logic        vec_out_valid;
-  logic [15:0] vec_out_angle;
+  logic [19:0] vec_out_angle;
   logic [33:0] vec_out_mag;
   logic [15:0] vec_out_u;
   logic [15:0] vec_out_v;
@@ -195,8 +201,8 @@ module ubr_cordic_tb;
 
   function automatic real wrap_real(input real value);
     real result = value;
-    while (result > 32768.0) result -= 65536.0;
-    while (result < -32768.0) result += 65536.0;
+    while (result > 524288.0) result -= 1048576.0;
+    while (result < -524288.0) result += 1048576.0;
     return result;
   endfunction
 
@@ -302,12 +308,12 @@ module ubr_cordic_tb;
         // Error against exact arithmetic for vectors that are not tiny.
         exact_mag = $sqrt(real'(item.a) * real'(item.a) + real'(item.b) * real'(item.b));
         if (exact_mag > 1.0e5) begin
-          exact_angle = $atan2(real'(item.b), real'(item.a)) * 32768.0 / PI;
-          error = absolute(wrap_real(real'(sext(angle, 16)) - exact_angle));
+          exact_angle = $atan2(real'(item.b), real'(item.a)) * 524288.0 / PI;
+          error = absolute(wrap_real(real'(sext(angle, 20)) - exact_angle));
           if (error > angle_worst) angle_worst = error;
           error = absolute(real'(mag) / exact_mag - 1.0);
           if (error > mag_worst) mag_worst = error;
-          exact_angle = exact_angle * PI / 32768.0;
+          exact_angle = exact_angle * PI / 524288.0;
           error = absolute(real'(sext(u, 16)) - 16384.0 * $cos(exact_angle));
           if (error > follower_worst) follower_worst = error;
           error = absolute(real'(sext(v, 16)) + 16384.0 * $sin(exact_angle));
@@ -359,6 +365,10 @@ module ubr_cordic_tb;
   endtask
 
   initial begin
+    if (LAT_VEC != 10) begin
+      $display("ERROR vec: LAT_VEC is %0d, not 10", LAT_VEC);
+      errors++;
+    end
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     idle(2);
@@ -402,8 +412,8 @@ module ubr_cordic_tb;
     end
     $display("rotating: %0d checked, worst error against exact %0.2f LSB (12-bit), %0.2f LSB (16-bit)",
              rot_checked, rot12_worst, rot16_worst);
-    $display("vectoring: %0d checked, worst angle error %0.2f LSB, magnitude %0.2e relative, follower %0.2f LSB",
-             vec_checked, angle_worst, mag_worst, follower_worst);
+    $display("vectoring: %0d checked, worst angle error %0.2f LSB (20-bit), magnitude %0.2e relative,",
+             vec_checked, angle_worst, mag_worst, " follower %0.2f LSB", follower_worst);
     if (errors == 0 && rot_checked > 0 && vec_checked > 0) begin
       $display("UNIT PASS");
     end else begin

@@ -19,6 +19,12 @@ module ubr_probe_slope_tb;
     return longint'(table_values[iteration]);
   endfunction
 
+  function automatic longint atan20_table(input int iteration);
+    int table_values [18] = '{131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10,
+                              5, 3, 1};
+    return longint'(table_values[iteration]);
+  endfunction
+
   function automatic longint wrap16(input longint value);
     return longint'(shortint'(value));
   endfunction
@@ -92,29 +98,37 @@ module ubr_probe_slope_tb;
       y = -y;
       u = -u;
       v = -v;
-      z = 32768;
+      z = 524288;
     end
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 18; i++) begin
       if (y >= 0) begin
         xn = x + (y >>> i);
         y = y - (x >>> i);
         un = u + (v >>> i);
         v = v - (u >>> i);
-        z = z + atan_table(i);
+        z = z + atan20_table(i);
       end else begin
         xn = x - (y >>> i);
         y = y + (x >>> i);
         un = u - (v >>> i);
         v = v + (u >>> i);
-        z = z - atan_table(i);
+        z = z - atan20_table(i);
       end
       x = xn;
       u = un;
     end
-    angle = z & 64'hFFFF;
+    angle = z & 64'hFFFFF;
     mag = ((x * 39797) >>> 16) <<< s;
     u_out = u & 64'hFFFF;
     v_out = v & 64'hFFFF;
+  endfunction
+
+  function automatic longint angle16(input longint angle20);
+    return ((angle20 + 8) >>> 4) & 64'hFFFF;
+  endfunction
+
+  function automatic longint ramp(input longint slope, input int k);
+    return ((slope * (longint'(k) - 256) + 8) >>> 4) & 64'hFFFF;
   endfunction
 
   function automatic longint negate_sat(input longint value);
@@ -152,7 +166,7 @@ module ubr_probe_slope_tb;
   logic        ss_valid = 1'b0;
   logic [33:0] s_i = '0;
   logic [33:0] s_q = '0;
-  logic [15:0] phi;
+  logic [19:0] phi;
   logic        phi_valid;
   logic        toff_valid;
   logic [15:0] toff_data;
@@ -256,7 +270,7 @@ module ubr_probe_slope_tb;
   longint a_last_est_cycle = -1;
   longint phi_cycle = -1;
   longint b_last_cycle = -1;
-  logic [15:0] phi_expect;
+  logic [19:0] phi_expect;
   logic [33:0] r_i_expect;
   logic [33:0] r_q_expect;
   logic [32:0] p_sum_expect;
@@ -283,7 +297,7 @@ module ubr_probe_slope_tb;
   // MONITOR
   logic [33:0] r_i_before;
   logic [32:0] p_sum_before;
-  logic [15:0] phi_before;
+  logic [19:0] phi_before;
   logic [33:0] r_mag_before;
   logic [15:0] theta_before;
   logic [15:0] sin_before;
@@ -345,8 +359,9 @@ module ubr_probe_slope_tb;
       if (phi_valid) begin
         phi_count++;
         phi_cycle = cycle;
-        if (phi != phi_expect || toff_data != 16'(-phi_expect)) begin
-          $display("ERROR cycle %0d: phi %0d toff %0d, expected %0d", cycle, phi, toff_data, phi_expect);
+        if (phi != phi_expect || toff_data != 16'(angle16(longint'(phi_expect)))) begin
+          $display("ERROR cycle %0d: phi %0d toff %0d, expected %0d %0d", cycle, phi, toff_data, phi_expect,
+                   angle16(longint'(phi_expect)));
           errors++;
         end
         if (cycle - a_last_est_cycle > phi_wait_worst) phi_wait_worst = cycle - a_last_est_cycle;
@@ -572,20 +587,20 @@ module ubr_probe_slope_tb;
     end
 
     vec_ref(c_i, c_q, angle, mag, u, v);
-    phi_expect = 16'(angle);
+    phi_expect = 20'(angle);
     phi_expected_count++;
     while (phi_count == phi_before_count) @(negedge clk);
     begin
-      real measured = real'($signed(phi)) * 2.0 * PI / 65536.0;
+      real measured = real'($signed(phi)) * 2.0 * PI / 1048576.0;
       if (mode == MODE_CHANNEL && (measured - slope_true > 0.002 || slope_true - measured > 0.002)) begin
         $display("ERROR slope %f rad against the true %f", measured, slope_true);
         errors++;
       end
-      if (mode == MODE_CHANNEL && (measured - slope_true) * 65536.0 / (2.0 * PI) > phi_worst) begin
-        phi_worst = (measured - slope_true) * 65536.0 / (2.0 * PI);
+      if (mode == MODE_CHANNEL && (measured - slope_true) * 1048576.0 / (2.0 * PI) > phi_worst) begin
+        phi_worst = (measured - slope_true) * 1048576.0 / (2.0 * PI);
       end
-      if (mode == MODE_CHANNEL && (slope_true - measured) * 65536.0 / (2.0 * PI) > phi_worst) begin
-        phi_worst = (slope_true - measured) * 65536.0 / (2.0 * PI);
+      if (mode == MODE_CHANNEL && (slope_true - measured) * 1048576.0 / (2.0 * PI) > phi_worst) begin
+        phi_worst = (slope_true - measured) * 1048576.0 / (2.0 * PI);
       end
     end
 
@@ -596,7 +611,7 @@ module ubr_probe_slope_tb;
       for (int j = 0; j < 2; j++) begin
         avg_i[j] = (h_a_i[2*w+j] + h_b_i[2*w+j] + 1) >>> 1;
         avg_q[j] = (h_a_q[2*w+j] + h_b_q[2*w+j] + 1) >>> 1;
-        rot_ref(avg_i[j], avg_q[j], -longint'($signed(phi_expect)) * longint'(16 + 2 * w + j - 256), out_i[j], out_q[j]);
+        rot_ref(avg_i[j], avg_q[j], -ramp(longint'(phi_expect), 16 + 2 * w + j), out_i[j], out_q[j]);
       end
       est_expect.push_back('{cycle + longint'(LAT_PROBE_B), 1'b1, 8'(w), pack(avg_i[0], avg_q[0], avg_i[1], avg_q[1])});
       hp_expect.push_back('{cycle + longint'(LAT_PROBE_B + LAT_SLOPE_ROT), 1'b1, 8'(w), pack(out_i[0], out_q[0], out_i[1], out_q[1])});
@@ -617,9 +632,9 @@ module ubr_probe_slope_tb;
     new_s_q = 34'(sext({$urandom(), $urandom()}, 1 + $urandom() % 34));
     vec_ref(sum_r_i, sum_r_q, angle, mag, u, v);
     r_mag_expect = 34'(mag);
-    delta_expect = 16'(angle);
+    delta_expect = 16'(angle16(angle));
     vec_ref(sext(longint'(new_s_i), 34), sext(longint'(new_s_q), 34), angle, mag, u, v);
-    theta_expect = 16'(angle);
+    theta_expect = 16'(angle16(angle));
     cos_expect = 16'(u);
     sin_expect = 16'(v);
     post_expected_count++;
@@ -657,8 +672,8 @@ module ubr_probe_slope_tb;
     end
     $display("checked %0d estimates, %0d derotated beats, %0d slopes, %0d probe sums, %0d post results",
              est_count, hp_count, phi_count, ps_count, post_count);
-    $display("worst slope error against the generated channel: %0.2f LSB, phi_valid %0d cycles after the last estimate",
-             phi_worst, phi_wait_worst);
+    $display("worst slope error against the generated channel: %0.2f LSB (20-bit),", phi_worst,
+             " phi_valid %0d cycles after the last estimate", phi_wait_worst);
     $display("ss_valid before, with and after ps_valid: %0d, %0d, %0d bursts", order_seen[0], order_seen[1],
              order_seen[2]);
     if (order_seen[0] == 0 || order_seen[1] == 0 || order_seen[2] == 0) begin
