@@ -1,0 +1,87 @@
+export DESIGN_NAME = ubr
+export DESIGN_NICKNAME = ubr
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# NETLIST AND CONSTRAINTS
+# The netlist comes from the project's own synthesis step.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/flow/synth/ubr.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/ubr_flow.sdc
+export UBR_SDC_FILE = $(SDC_FILE)
+export UBR_SCAN_CHAINS = $(PROJECT_DIR)/constraints/ubr_scan_chains.tcl
+export UBR_PINORDER = $(FLOW_DIR)/ubr.pinorder
+
+# MACROS
+UBR_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export LOAD_ADDITIONAL_FILES = 0
+export ADDITIONAL_LEFS = $(foreach sram,$(UBR_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(UBR_SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(UBR_SRAMS),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(UBR_SRAMS),$(PLATFORM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(UBR_SRAMS),$(PLATFORM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# FLOORPLAN
+# The outline is sized from the synthesized area by the PRE_FLOORPLAN hook.
+export UBR_UTILIZATION = 0.56
+export UBR_ASPECT = 1.6
+export UBR_TREE_AND_REPAIR_GROWTH = 0.15
+export UBR_CHANNEL = 140
+export UBR_CHANNEL_FENCE = 0
+export UBR_BACK_TO_BACK = 7.56
+export UBR_HALO = 10
+export MACRO_PLACE_HALO = 0 0
+export UBR_CORE_MARGIN_X = 2.4
+export UBR_CORE_MARGIN_Y = 3.78
+export UBR_MIN_CANYON = 400
+export UBR_MIN_BAND = 150
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/macro_blockages.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export UBR_STRAP_WIDTH = 4.0
+export UBR_STRAP_PITCH = 100.0
+export UBR_SRAM_STRIPE_WIDTH = 1.6
+export UBR_SRAM_STRIPE_PITCH = 15.0
+export POST_PDN_TCL = $(FLOW_DIR)/check_supply.tcl
+
+# ROUTING LAYERS
+# Signals stay on Metal1 to Metal5: Metal1 carries only cell pins and rails, Metal2 up is routed,
+# and only Metal5 crosses the SRAMs. TopMetal1 holds the grid and TopMetal2 stays empty.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export UBR_PIN_LAYER_SIDES = Metal3
+export UBR_PIN_LAYER_NORTH = Metal2
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export UBR_SYNC_FIRST_STAGE = *sync_stage1_q*
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_sram_clocks.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export UBR_SRAM_CLOCK_LEAD = 0.4
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# ROUTING
+export SKIP_INCREMENTAL_REPAIR = 0
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export SKIP_REPORT_METRICS = 1

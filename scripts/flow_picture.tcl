@@ -1,0 +1,20 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+    read_lef $platform/lef/$sram.lef
+}
+read_def $::env(UBR_DEF)
+
+# VIEW
+set options {}
+foreach {control visible} {
+    "Nets/Power" false
+    "Nets/Ground" false
+    "Misc/Instances/Names" false
+    "Misc/Scale bar" true
+} {
+    lappend options -display_option [list $control $visible]
+}
+
+save_image -width 1600 {*}$options $::env(UBR_IMAGE)
