@@ -103,8 +103,14 @@ $(BUILD)/$(TOP)_congestion.png: $(GRT_DIR)/summary.txt scripts/flow_congestion_p
 	python3 scripts/flow_congestion_picture.py $(GRT_DIR)/outline.tsv $(GRT_DIR)/congestion.rpt $@
 
 # CHECKS
-check-floorplan: $(RESULTS)/3_place.def
-	UBR_DEF=$(abspath $<) openroad -exit -no_init -threads $(TOOL_THREADS) scripts/check_floorplan.tcl
+# The check reads the flow's own settings, so that a changed setting is held to the layout.
+CHECK_SETTINGS := UBR_UTILIZATION UBR_TREE_AND_REPAIR_GROWTH UBR_CHANNEL UBR_BACK_TO_BACK UBR_HALO \
+	UBR_SYNC_FIRST_STAGE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+CHECK_DEF ?= $(RESULTS)/3_place.def
+check-floorplan: $(CHECK_DEF)
+	$(foreach setting,$(CHECK_SETTINGS),$(setting)='$(call flow_setting,$(setting))') \
+	UBR_PINORDER=flow/ubr.pinorder UBR_SCAN_CHAINS=constraints/ubr_scan_chains.tcl UBR_DEF=$(abspath $(CHECK_DEF)) \
+	openroad -exit -no_init -threads $(TOOL_THREADS) scripts/check_floorplan.tcl
 
 equivalence: $(EQ_DIR)/pass
 $(EQ_DIR)/pass: $(RESULTS)/3_place.def
@@ -122,3 +128,5 @@ ci-flow: synth place check-floorplan equivalence early
 
 clean-flow:
 	rm -rf $(BUILD)
+
+include mk/route.mk

@@ -77,7 +77,7 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_sram_clocks.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export UBR_SRAM_CLOCK_LEAD = 0.4
+export UBR_SRAM_CLOCK_LEVELS = 2
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 

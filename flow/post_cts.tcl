@@ -1,0 +1,83 @@
+set block [ord::get_db_block]
+
+# SRAM CLOCK LEAD
+# Each SRAM clock pin joins the tree UBR_SRAM_CLOCK_LEVELS buffer levels above the leaf net
+# of the registers that take its read data, so that it is clocked about 0.3 to 0.5 ns ahead
+# of them and the read path gains that time. Hold into its inputs is repaired below.
+proc tree_driver_input {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set driver [$iterm getInst]
+            foreach input [$driver getITerms] {
+                if {[$input getIoType] eq "INPUT" && [$input getNet] ne "NULL"} {
+                    return [$input getNet]
+                }
+            }
+        }
+    }
+    return ""
+}
+foreach entry $::ubr_sram_clocks {
+    lassign $entry name root_name parked_name
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm A_CLK]
+    set parked [$block findNet $parked_name]
+
+    # the leaf net of a register on the SRAM's read data, through repair buffers if any
+    set leaf ""
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    for {set depth 0} {$depth < 3 && $leaf eq ""} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach load [$net getITerms] {
+                set cell [$load getInst]
+                if {[$load getIoType] ne "INPUT" || [[$cell getMaster] isBlock]} continue
+                set clock [$cell findITerm CLK]
+                if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+                    set leaf [$clock getNet]
+                    break
+                }
+                foreach output [$cell getITerms] {
+                    if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+            if {$leaf ne ""} break
+        }
+        set nets $next
+    }
+    if {$leaf eq ""} {
+        utl::error FLW 931 "$name: no register found on its read data"
+    }
+    set target $leaf
+    for {set level 0} {$level < $::env(UBR_SRAM_CLOCK_LEVELS)} {incr level} {
+        set parent [tree_driver_input $target]
+        if {$parent eq "" || [$parent getName] eq $root_name} break
+        set target $parent
+    }
+    $clock_pin disconnect
+    $clock_pin connect $target
+    odb::dbNet_destroy $parked
+    utl::info FLW 932 "$name clock pin joins [$target getName], $level levels above [$leaf getName]"
+}
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets now count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+source $::env(UBR_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,35 @@
+# CLOCK TREE, ROUTING AND FINISH
+# The same content stamps as the earlier stages: a stage reruns when its inputs' contents change.
+CTS_INPUTS := flow/config.mk flow/cts_sram_clocks.tcl flow/post_cts.tcl $(CONSTRAINTS)
+ROUTE_INPUTS := flow/config.mk flow/fastroute.tcl
+FINISH_INPUTS := flow/config.mk
+
+$(eval $(call stamp,cts,$(CTS_INPUTS) tools/tools.mk,))
+$(eval $(call stamp,route,$(ROUTE_INPUTS) tools/tools.mk,))
+$(eval $(call stamp,finish,$(FINISH_INPUTS) tools/tools.mk,))
+
+.PHONY: cts route finish gds layout
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.def $(STAMPS)/cts.md5
+	@start=$$(date +%s); \
+	$(FLOW_MAKE) do-cts && \
+	echo "cts: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/cts_time.txt
+	scripts/check_flow_logs.sh '$(PNR_UNMATCHED)' $(LOGS)/4_1_cts.log
+
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.md5
+	@start=$$(date +%s); \
+	$(FLOW_MAKE) do-route && \
+	echo "route: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/route_time.txt
+
+finish: $(RESULTS)/6_final.def
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(STAMPS)/finish.md5
+	@start=$$(date +%s); \
+	$(FLOW_MAKE) do-finish && \
+	echo "finish: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/finish_time.txt
+
+gds: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(FLOW_MAKE) do-gds
+
+layout: gds
