@@ -268,7 +268,7 @@ The rotating CORDIC uses the 16-bit arctangent table
 ``ATAN = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0``
 for iterations 0 to 15, and the vectoring CORDIC the 20-bit table
 ``ATAN20 = 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326,
-163, 81, 41, 20, 10, 5, 3, 1, 1, 0`` for iterations 0 to 19 (each is
+163, 81, 41, 20, 10, 5, 3, 1`` for iterations 0 to 17 (each is
 ``round(atan(2^-i) * 2^N / (2 pi))``).
 
 Vectoring, ``vec(X, Y)`` with 34-bit ``X`` and ``Y``:
@@ -279,7 +279,7 @@ Vectoring, ``vec(X, Y)`` with 34-bit ``X`` and ``Y``:
    (9949, 0)`` (16-bit working width), ``z = 0`` (20 bits, modulo ``2^20``).
 2. If ``x < 0``: ``x = -x``, ``y = -y``, ``u = -u``, ``v = -v``,
    ``z = 524288``.
-3. For ``i = 0`` to 19: if ``y >= 0``, ``x, y = x + rshift(y, i),
+3. For ``i = 0`` to 17: if ``y >= 0``, ``x, y = x + rshift(y, i),
    y - rshift(x, i)``, ``u, v = u + rshift(v, i), v - rshift(u, i)`` and
    ``z = z + ATAN20(i)``; else ``x, y = x - rshift(y, i), y + rshift(x, i)``,
    ``u, v = u - rshift(v, i), v + rshift(u, i)`` and ``z = z - ATAN20(i)``
@@ -299,7 +299,8 @@ Rotating, ``rot(V, A)`` with input width ``n`` (12 or 16) and angle ``A``:
    i), y - rshift(x, i)`` and ``z = z + ATAN(i)``.
 3. Output ``sat(rnd(x * 39797, 18), n)`` and likewise for ``y``.
 
-The rotating CORDIC runs 14 iterations, the vectoring CORDIC 20.
+The rotating CORDIC runs 14 iterations, the vectoring CORDIC 18, three
+of them a cycle.
 
 Node table
 ----------
@@ -427,6 +428,10 @@ comes straight from the port.
 - ``STATUS.LOST`` is set in every hclk cycle in which ``STATUS.RXRST`` is 1.
   The synchronizer that gives ``RXRST`` resets to 1, so a power-up with both
   resets released together also reports the lost table.
+- In test mode that synchronizer is held at reset, because the rx_clk reset
+  then comes straight from its port and must not reach the hclk side across
+  the clocks. ``STATUS.RXRST`` reads 1 and every rx access gets ERROR while
+  ``test_mode`` is 1.
 
 Mode ``func`` has ``test_mode = 0`` and ``scan_en = 0``. Mode ``shift`` has
 ``test_mode = 1`` and ``scan_en = 1``, with both clocks at 50 ns from the
@@ -492,8 +497,10 @@ Ingress beats (``bt_*``), from u_ingress:
   resume in the cycle after the pulse (``s_axis_tready`` may be high in that
   cycle).
 - While a payload symbol may come, ``s_axis_tready`` also needs
-  ``credit_ok`` (registered in u_egress). ``credit_ok`` high in a cycle means
-  that the buffer can take this beat and the next one as well.
+  ``credit_ok`` (registered in u_egress), which the ingress registers into
+  ``s_axis_tready``. ``credit_ok`` is high while at most ``EGRESS_DEPTH - 3``
+  beats are counted, because up to three more can be accepted before a change
+  of the count reaches the handshake.
 
 Sequencer, u_ctl:
 
