@@ -130,3 +130,4 @@ clean-flow:
 	rm -rf $(BUILD)
 
 include mk/route.mk
+include mk/checks.mk

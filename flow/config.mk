@@ -31,9 +31,10 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 # The outline is sized from the synthesized area by the PRE_FLOORPLAN hook.
 export UBR_UTILIZATION = 0.56
 export UBR_ASPECT = 1.6
-export UBR_TREE_AND_REPAIR_GROWTH = 0.15
+export UBR_TREE_AND_REPAIR_GROWTH = 0.07
 export UBR_CHANNEL = 140
 export UBR_CHANNEL_FENCE = 0
+export UBR_CHANNEL_SCREEN_ROWS = 4
 export UBR_BACK_TO_BACK = 7.56
 export UBR_HALO = 10
 export MACRO_PLACE_HALO = 0 0
@@ -78,6 +79,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_sram_clocks.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export UBR_SRAM_CLOCK_LEVELS = 2
+export UBR_SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 

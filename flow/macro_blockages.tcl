@@ -107,3 +107,20 @@ foreach {lower upper} [expr {$::env(UBR_CHANNEL_FENCE) ? $banks : {}}] {
     utl::info FLW 921 "$name holds [dict size $members] cells of ${prefix}*, $gates of them unnamed gates"
     incr pair
 }
+
+# CHANNEL SCREENS
+# The placer takes a partial blockage as a full one, so the channels are screened by hard
+# blockages one row high, every UBR_CHANNEL_SCREEN_ROWS rows. That keeps their cell density
+# below the core's while the bank registers still sit at the macros' pins.
+set row [[lindex [$block getRows] 0] getSite]
+set row [$row getHeight]
+foreach {lower upper} [expr {$::env(UBR_CHANNEL_SCREEN_ROWS) > 0 ? $banks : {}}] {
+    set low [$lower getBBox]
+    set high [$upper getBBox]
+    set bottom [expr {[$low yMax] + round($halo * $dbu)}]
+    set top [expr {[$high yMin] - round($halo * $dbu)}]
+    set first [expr {(($bottom + $row - 1) / $row + 1) * $row}]
+    for {set y $first} {$y + $row <= $top} {incr y [expr {$::env(UBR_CHANNEL_SCREEN_ROWS) * $row}]} {
+        odb::dbBlockage_create $block [$low xMin] $y [$low xMax] [expr {$y + $row}]
+    }
+}

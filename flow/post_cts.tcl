@@ -64,7 +64,12 @@ foreach entry $::ubr_sram_clocks {
     $clock_pin disconnect
     $clock_pin connect $target
     odb::dbNet_destroy $parked
-    utl::info FLW 932 "$name clock pin joins [$target getName], $level levels above [$leaf getName]"
+
+    # A buffer of its own keeps the pin's slew within the macro's limit on the upper net.
+    set short [string map {. _} [string range $name 0 [string last .u_macro $name]-1]]
+    insert_buffer -buffer_cell $::env(UBR_SRAM_CLOCK_BUFFER) -load_pins [get_pins $name/A_CLK] \
+        -buffer_name ${short}_clock_buffer -net_name ${short}_clock
+    utl::info FLW 932 "$name clock pin joins [$target getName] through its own buffer, $level levels above [$leaf getName]"
 }
 
 # CONSTRAINTS AFTER THE TREE

@@ -60,6 +60,18 @@ dict for {inst clock} $domain {
 }
 utl::info FLW 952 "scan: [dict size $first_stage] synchronizer first stages kept off the chain ends"
 
+# FLOPS WITHOUT RESET
+# A chain ends on a flop that the reset clears, so that scan_out is known after reset in the
+# functional mode; flops whose reset pin is tied off are kept off the ends too.
+set unreset [dict create]
+dict for {inst clock} $domain {
+    set source [driver_through_buffers [$inst findITerm RESET_B]]
+    if {$source ne "" && [string match sg13g2_tie* [[$source getMaster] getName]]} {
+        dict set unreset $inst 1
+    }
+}
+utl::info FLW 955 "scan: [dict size $unreset] flops without reset kept off the chain ends"
+
 # ORDER BY PLACE
 # Flops are walked in bands of rows, left to right and back, so each chain covers one region.
 set band [expr {round(40.0 * $dbu)}]
@@ -98,13 +110,15 @@ dict for {clock chains} $chains_of {
         set start $end
         incr number
 
-        # keep a first stage off the end
-        if {[dict exists $first_stage [lindex $members end]]} {
+        # keep first stages and flops without reset off the end
+        set last [lindex $members end]
+        if {[dict exists $first_stage $last] || [dict exists $unreset $last]} {
             for {set spare [expr {[llength $members] - 2}]} {$spare >= 0} {incr spare -1} {
-                if {![dict exists $first_stage [lindex $members $spare]]} break
+                set candidate [lindex $members $spare]
+                if {![dict exists $first_stage $candidate] && ![dict exists $unreset $candidate]} break
             }
             if {$spare < 0} {
-                utl::error FLW 954 "chain $chain holds only synchronizer first stages"
+                utl::error FLW 954 "chain $chain has no flop with a reset to end on"
             }
             set moved [lindex $members $spare]
             set members [lreplace $members $spare $spare]

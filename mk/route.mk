@@ -8,7 +8,7 @@ $(eval $(call stamp,cts,$(CTS_INPUTS) tools/tools.mk,))
 $(eval $(call stamp,route,$(ROUTE_INPUTS) tools/tools.mk,))
 $(eval $(call stamp,finish,$(FINISH_INPUTS) tools/tools.mk,))
 
-.PHONY: cts route finish gds layout
+.PHONY: cts route finish gds layout power-sources
 cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.def $(STAMPS)/cts.md5
 	@start=$$(date +%s); \
@@ -33,3 +33,12 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(FLOW_MAKE) do-gds
 
 layout: gds
+
+# FEED POINTS FOR THE STATIC DROP
+CHIP_STRAP_PITCH := 100
+CHIP_STRAP_OFFSET := 25
+power-sources: $(BUILD)/signoff_power.toml
+$(BUILD)/signoff_power.toml: $(RESULTS)/6_final.def scripts/power_sources.tcl
+	UBR_ODB=$(abspath $(RESULTS)/6_final.odb) UBR_POWER_TOML=$(abspath $@) \
+	UBR_CHIP_STRAP_PITCH=$(CHIP_STRAP_PITCH) UBR_CHIP_STRAP_OFFSET=$(CHIP_STRAP_OFFSET) \
+	$(PNR) -exit -no_init scripts/power_sources.tcl > $(BUILD)/power_sources.log 2>&1 || { tail -5 $(BUILD)/power_sources.log; exit 1; }
