@@ -122,7 +122,7 @@ $(EQ_DIR)/pass: $(RESULTS)/3_place.def
 	touch $@
 
 early: $(RESULTS)/3_place.def
-	signoff run signoff/$(TOP).toml --early $<
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --early $< --out build/signoff/early
 
 ci-flow: synth place check-floorplan equivalence early
 
@@ -131,3 +131,4 @@ clean-flow:
 
 include mk/route.mk
 include mk/checks.mk
+include mk/ci.mk

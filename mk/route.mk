@@ -42,3 +42,21 @@ $(BUILD)/signoff_power.toml: $(RESULTS)/6_final.def scripts/power_sources.tcl
 	UBR_ODB=$(abspath $(RESULTS)/6_final.odb) UBR_POWER_TOML=$(abspath $@) \
 	UBR_CHIP_STRAP_PITCH=$(CHIP_STRAP_PITCH) UBR_CHIP_STRAP_OFFSET=$(CHIP_STRAP_OFFSET) \
 	$(PNR) -exit -no_init scripts/power_sources.tcl > $(BUILD)/power_sources.log 2>&1 || { tail -5 $(BUILD)/power_sources.log; exit 1; }
+
+# HAND-OFF VIEWS
+# The routed database as DEF, the GDS, the final netlist, SPEF, the SDC of each mode, the pin
+# order, and the abstract (LEF and Liberty), written one corner a session.
+VIEWS := $(BUILD)/views
+.PHONY: views
+views: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.def $(VIEWS)/$(TOP).def
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(TOP).spef
+	cp constraints/*.sdc constraints/*.tcl flow/ubr.pinorder $(VIEWS)/
+	for corner in fast slow; do \
+		$(FLOW_MAKE) do-generate_abstract CORNERS=$$corner > $(BUILD)/abstract_$$corner.log 2>&1 || exit 1; \
+		cp $(RESULTS)/$(TOP).lib $(VIEWS)/$(TOP)_$$corner.lib; \
+	done
+	cp $(RESULTS)/$(TOP).lef $(VIEWS)/$(TOP).lef

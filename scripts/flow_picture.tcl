@@ -17,4 +17,5 @@ foreach {control visible} {
     lappend options -display_option [list $control $visible]
 }
 
-save_image -width 1600 {*}$options $::env(UBR_IMAGE)
+set width [expr {[info exists ::env(UBR_IMAGE_WIDTH)] ? $::env(UBR_IMAGE_WIDTH) : 1600}]
+save_image -width $width {*}$options $::env(UBR_IMAGE)
