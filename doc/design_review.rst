@@ -221,3 +221,20 @@ again in the same way before the units were integrated.
      - minor
      - text corrected; the loading compare is strict, so m = 0 gives 0
      - ``nodes``
+
+Status after the first full pass
+--------------------------------
+
+- Every testbench run named above exists and passes on the RTL and, in
+  sign-off's gate-level simulation, on the synthesized and routed netlists
+  (runs ``workload``, ``nodes``, ``backpressure``, ``malformed``, ``ahb``,
+  ``reset_rx``, ``reset_h``, ``phase`` and ``gap``).
+- The channel finding is covered by the global route after placement: 5
+  overflowing gcells with 140 um channels (run records, Macro channels at
+  placement).
+- SRAM input hold is repaired in the base with 0.1 ns of margin: 703 delay
+  cells, and hold met at the slow, typical and fast corners in sign-off
+  run 2.
+- The slope's precision, the offset's sign and the tracker seed are held to
+  the model bit for bit by the ``phase`` run; the interface requirement on
+  the stall between the probes is in the integration notes.

@@ -443,6 +443,37 @@ from the end of probe A until two cycles after the update's last write.
 
 The block is one level, so there is no hierarchy to time flat.
 
+Floorplan and clocking
+----------------------
+
+The physical design notes (Ponokai-UBR physical design) derive the outline,
+the channels, the grid and the pins. In short:
+
+- The core is 2776 x 1735 um (1.60:1), sized from the synthesized area so
+  that the placed cells fill 56% of the core less the macros.
+- Two macro stacks stand flush with the south edge and with the west and
+  east edges. From the south, each holds a bank pair facing a 140 um channel,
+  the next pair standing back to back with it and facing the next channel,
+  and the scratch (west) or coefficient (east) SRAM facing north. The channels
+  hold each pair's register rows at the macro pins, at about 40% density.
+- The canyon between the stacks holds the update pipes, the slope and the
+  sequencer; the band above them holds the ingress, the probe, the AHB slave,
+  the lanes, the tracker and the output buffer.
+- Pins: stream in, timing offset, rx_clk and rx_rst_n on the west edge beside
+  the band; stream out on the east edge; AHB, irq, hclk, hresetn and the scan
+  ports on the north edge; none on the south edge. The pin-order file is a
+  hand-off view.
+- Signals use Metal2 to Metal5 (Metal1 carries cell pins and rails). The grid
+  has Metal1 rails and TopMetal1 straps, 4 um wide, a pair every 100 um,
+  which are the block's supply pins; Metal5 stripes cross the SRAMs' Metal4
+  supply pins. Nothing is drawn on TopMetal2. The chip feeds the grid where
+  its TopMetal2 straps cross ours, one strap for each net every 100 um,
+  running east to west, VDD at 25 um above the block's origin and VSS 50 um
+  above VDD.
+- The clock trees are built with clusters of at most 8 sinks. The SRAM clock
+  pins join the rx_clk tree two buffer levels above the leaf net of the
+  registers that take their read data, each through a buffer of its own.
+
 Test
 ----
 

@@ -81,6 +81,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export UBR_SRAM_CLOCK_LEVELS = 2
 export UBR_SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export HOLD_SLACK_MARGIN = 0.1
+# Repair aims 20% under the slew and load limits, so that extraction after routing stays within them.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.0
 
 # ROUTING

@@ -1,0 +1,228 @@
+Ponokai-UBR integration
+=======================
+
+The upstream burst receiver ``ubr`` is delivered as one flat hard block in
+IHP SG13G2, with its ten SRAM macros inside. On the upstream path it sits
+between the FFT front end and the demapper, and the control fabric reaches
+its registers over AHB-Lite. We give here what the chip needs to place,
+connect, clock, reset, test and power the block. Its function is in the
+specification (Ponokai-UBR specification, Function), its ports and registers
+in the interface notes (Ponokai-UBR interface, Ports and Register map), and
+the outline, grid and clock tree are derived in the physical notes
+(Ponokai-UBR physical design).
+
+Neighbours and pins
+-------------------
+
+The block has pins on three edges. The west and east pins share the part of
+their edge above the two macro stacks, and the north pins are spread over the
+whole top edge. No pin lies on the south edge.
+
+=====  ===========================  ======================================================  ======  ======
+edge   neighbour                    ports                                                   clock   layer
+=====  ===========================  ======================================================  ======  ======
+west   FFT front end                ``rx_clk``, ``rx_rst_n``, ``s_axis_*``, ``toff_*``      rx_clk  Metal3
+east   demapper                     ``m_axis_*``                                            rx_clk  Metal3
+north  control fabric               ``hclk``, ``hresetn``, ``ahb_*``, ``irq``               hclk    Metal2
+north  test access                  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``   test    Metal2
+=====  ===========================  ======================================================  ======  ======
+
+The pin-order file that comes with the views lists every port in its place,
+west and east from south to north and north from west to east. On the north
+edge ``scan_in`` sits at the west end and ``scan_out`` at the east end, with
+``scan_en``, ``test_mode``, ``hresetn`` and ``hclk`` next to ``scan_in``.
+
+Signals inside the block are routed on Metal2 to Metal5, and TopMetal1
+carries only the supply grid. The block leaves TopMetal2 to the chip.
+
+Clocks
+------
+
+==========  ===================  ==============  ==================  =================  ================
+clock       frequency            source          drives              setup uncertainty  hold uncertainty
+==========  ===================  ==============  ==================  =================  ================
+``rx_clk``  117.5 MHz (8.51 ns)  FFT domain      datapath, SRAMs     0.25 ns            0.04 ns
+``hclk``    50 MHz (20 ns)       control fabric  AHB slave, ``irq``  0.6 ns             0.04 ns
+==========  ===================  ==============  ==================  =================  ================
+
+The block was timed with the clock uncertainties in the table, and the jitter
+of the chip's clocks must fit inside them. The two clocks are asynchronous
+and need no phase relation. Every path between them runs through one of the
+block's crossings, which the block's own constraints bound and exempt from
+hold, so at chip level the two clocks are declared asynchronous and no
+further exception is needed inside the block.
+
+The port budgets below count from the mean arrival of the clock at the
+block's registers, not at its clock pin. The chip's clock tree therefore has
+to reach each clock pin early by the block's insertion delay, so that the
+neighbours' registers and the block's see the same mean edge. The run
+records give the insertion delay of each clock.
+
+Each clock must run while its reset is released, because the release passes
+through a synchronizer clocked by it.
+
+Resets
+------
+
+Both resets are active low and asynchronous, and each acts on its own domain
+only. A reset is asserted at once and released through the block's own
+two-flop synchronizer, so the chip can release it at any time with respect to
+the clock and needs no synchronizer of its own.
+
+============  ======  ======================  ======================================
+reset         domain  minimum low             reset ends
+============  ======  ======================  ======================================
+``rx_rst_n``  rx_clk  4 hclk periods (80 ns)  two rx_clk cycles after the port rises
+``hresetn``   hclk    4 hclk periods (80 ns)  two hclk cycles after the port rises
+============  ======  ======================  ======================================
+
+Until its reset ends, a domain accepts nothing. ``s_axis_tready`` stays low,
+and the AHB interconnect must not start a transfer to the block before the
+third rising edge of hclk after ``hresetn`` rises. A transfer from that edge
+on is served normally.
+
+Either domain can be reset without the other. After ``hresetn`` alone the
+stream carries on with the settings it has. After ``rx_rst_n`` alone the
+hclk registers keep their values, but the node table, which has no reset, is
+lost. The hclk side then sets ``STATUS.LOST`` (and ``irq`` if it is enabled),
+and software has to write the current loadings of every node that will send
+again before its next burst, and write CTRL.APPLY again if its settings differ
+from the reset values, as the interface notes say (Ponokai-UBR interface,
+Requests that meet). The same holds after power-up, because the synchronizer
+that reports the rx reset state resets to 1 and ``STATUS.LOST`` is set then
+as well.
+
+Port timing
+-----------
+
+The block was closed to the budgets below. An input budget is the latest
+arrival at the pin after the mean clock edge. An output budget is the time
+that the neighbour needs from the pin to its capturing edge. Every minimum
+delay is 0, so an input may change right at the edge.
+
+=================  ================================================  ===============  ================  ================
+group              ports                                             clock            input budget      output budget
+=================  ================================================  ===============  ================  ================
+stream in          ``s_axis_*``, ``rx_rst_n``                        rx_clk           3.4 ns            3.4 ns
+timing offset      ``toff_valid``, ``toff_data``                     rx_clk                             3.4 ns
+stream out         ``m_axis_*``                                      rx_clk           3.8 ns            3.8 ns
+AHB                ``ahb_*``, ``irq``, ``hresetn``                   hclk             11 ns             11 ns
+test controls      ``scan_en``, ``test_mode``                        rx_clk           40% of period
+scan data          ``scan_in[i]``, ``scan_out[i]``                   chain's clock    40% of period     40% of period
+=================  ================================================  ===============  ================  ================
+
+Every input was assumed to be driven by a sg13g2_buf_2, every output to see a
+load of 20 fF, and no net to exceed a transition of 1.2 ns. The chip's
+drivers and loads at the block's pins must be no worse. The ECO revision
+(see Revisions) was closed to a transition limit of 0.8 ns and with 60 ps of
+hold margin, and the chip must meet its tighter limit at the pins as well.
+
+The reset ports carry the budgets of their groups. In functional mode only
+the synchronizers see them, and in test mode they reach every flop straight
+from the ports.
+
+FFT front end
+-------------
+
+Beyond AXI4-Stream, the block needs two things of the FFT front end.
+
+- It must tolerate ``s_axis_tready`` low for up to 16 cycles after the last
+  beat of probe A, before probe B is taken, while the block forms the slope
+  that probe B is derotated with. The front end's symbol period leaves idle
+  time after each symbol's 240 beats, so this stall only delays probe B
+  within that time.
+- It must apply ``toff_data`` from its next burst, not the current one, and
+  move its window by the offset rounded to whole samples. The offset is in
+  units of 1/128 sample, and a positive value means that the window started
+  late and must move earlier. ``toff_valid`` is high for a single cycle and
+  has no handshake, so the front end must take the word in that cycle.
+
+``s_axis_tready`` is also low from the last beat of probe B until the update
+has written its last coefficient, and while the output buffer is full because
+the demapper holds ``m_axis_tready`` low.
+
+Test mode
+---------
+
+The block has full scan with eight chains. Chains 0 to 5 are clocked by
+rx_clk and chains 6 and 7 by hclk, and no chain mixes clocks. The chain order
+follows placement and is given by the final netlist, and the run records give
+the chain lengths. The SRAMs are not in the chains, and their BIST inputs are
+tied off inside the block.
+
+=============  ===========  ===========  ==========================================
+mode           test_mode    scan_en      clocks
+=============  ===========  ===========  ==========================================
+functional     0            0            rx_clk and hclk at their nominal rates
+shift          1            1            both from the tester at 20 MHz (50 ns)
+capture        1            0            both from the tester
+=============  ===========  ===========  ==========================================
+
+- In functional use the chip must hold ``test_mode`` and ``scan_en`` low.
+- With ``test_mode`` high each reset comes straight from its port and
+  bypasses its synchronizer, so the tester controls both resets directly.
+- ``scan_en`` also drives the test enable (SCE) of every clock gate, so the
+  gated clocks run during shift whatever the gates' functional enables are.
+- In shift mode every port has a budget of 40% of the 50 ns period. Capture
+  runs the functional paths at the tester's clock, so the functional timing
+  covers it.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, and no ring. Its supply pins are
+the TopMetal1 straps of its grid, which run across the whole block and whose
+positions are in the LEF. The SRAMs take their supplies from Metal5 stripes
+that meet these straps. The chip's TopMetal2 straps cross the block's
+straps and feed the grid through vias where equal nets cross. The block's
+drop is measured with the chip's straps running east to west, one for each
+net every 100 um, VDD 25 um above the block's origin and VSS 50 um above VDD
+(Ponokai-UBR specification, Floorplan and clocking). A chip grid that is
+sparser than that must be checked again against the block's limit.
+
+The static IR drop limit is 3% for each rail at the block level. In a
+hierarchy the drop limit is shared between the levels because their drops
+add. The drop of the chip's grid down to the block's straps and the block's
+own drop must together stay within the chip's limit for the rail. The run
+records give the block's measured drop and its power.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of the base revision. The ECO revision and its
+views are not built yet. Each set holds:
+
+=======================  ====================================================
+view                     content
+=======================  ====================================================
+routed database (DEF)    placement and routing of the block
+GDS                      full layout of the block, SRAM macros included
+final netlist            gate-level netlist after routing, chains stitched
+SPEF                     parasitics of the routed block
+SDC, one for each mode   the block's constraints in ``func`` and ``shift``
+LEF                      abstract with outline, pins, straps and obstructions
+Liberty                  timing model of the block at its pins
+sign-off configuration   modes, limits and port budgets used at sign-off
+pin-order file           order of the pins on each edge
+=======================  ====================================================
+
+The cell count and area of each run are in the run records.
+
+Revisions
+---------
+
+The base revision is for the indoor grade and the ECO revision for the
+outdoor stepping. The ECO revision meets the tighter transition limit and
+hold margin given under Port timing. It has the same outline, pins, macros,
+clock tree, supply grid, flops and logic function as the base, so the chip
+can take either without changing its floorplan, its connections or its grid.
+Chip timing has to be run again with the views of the revision that is used.
+
+Software
+--------
+
+A change of a node's bit loading follows the protocol in the interface notes
+(Ponokai-UBR interface, Requests that meet). Software sets the node's HOLD
+bit, reads the proposed loadings through the node-table window, tells the
+modem, sets the node's COMMIT bit and clears HOLD again. The next burst of
+the node is then equalized with the committed loading on every subcarrier.

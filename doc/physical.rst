@@ -1,0 +1,188 @@
+Ponokai-UBR physical design
+===========================
+
+The block is laid out flat in IHP SG13G2 with its ten SRAM macros in two stacks, one on
+the west edge and one on the east edge, both flush with the south edge. The logic fills
+the canyon between the stacks and the band above them. Signals are routed on Metal2 to
+Metal5, with Metal1 for cell pins and rails, and only Metal5 crosses the macros.
+TopMetal1 carries the supply grid and TopMetal2 is left to the chip. We give here how the
+outline, the macro channels, the grid and the pins were sized. The flow's own settings
+hold the numbers below, and the floorplan check holds the layout to them.
+
+Outline
+-------
+
+Utilization is the placed standard-cell area (logic, buffers, clock tree, hold and
+antenna cells, but no fill or decap) over the core less the macros. The target is 56%.
+The outline is sized from the synthesized netlist, counting in the area that the flow
+adds after synthesis:
+
+- Scan: every flop becomes its scan twin, which adds 14.5 um2 a flop (sg13g2_dfrbpq_1,
+  49.0 um2, to sg13g2_sdfrbpq_1, 63.5 um2).
+- Clock tree, timing repair and hold buffers: 15% of the cell area after scan, the
+  growth that we saw on IHP blocks of this kind.
+
+The core is then the macro area plus the grown cell area over 0.56, at a width of 1.6
+times the height, rounded up to whole rows (3.78 um) and sites (0.48 um). The die adds a
+margin of one row at the south and north edges and five sites at the west and east
+edges, so that the rails at the core's edge stay inside it. There is no ring.
+
+=========================================  ===============  ==============
+quantity                                   plan             first netlist
+=========================================  ===============  ==============
+cells                                      64,000           118,209
+flops                                      --               12,033
+standard-cell area after synthesis         0.74 mm2 [#]_    1.620 mm2
+scan growth                                --               0.175 mm2
+placed area with tree and repairs          --               2.064 mm2
+macro area                                 1.387 mm2        1.387 mm2
+core area                                  2.71 mm2         5.072 mm2
+core (width x height)                      2.08 x 1.30 mm   2.855 x 1.784 mm
+canyon between the stacks                  510 um           1,286 um
+band above the stacks                      230 um           605 um
+=========================================  ===============  ==============
+
+.. [#] The plan's figure already held scan, tree and repairs.
+
+The netlist holds nearly twice the plan's logic, so the core is nearly twice as large
+and the canyon and band grow with it. At placement the cells fill 50.5% of the free core,
+and 58% once the tree and repairs add their 15%.
+
+Macro stacks and channels
+-------------------------
+
+Each stack is, from the south: a bank pair facing each other across a channel, the next
+pair standing back to back with the first, and the buffer SRAM on top.
+
+=====  ==================  ===========  ===============================================
+place  west stack          orientation  role
+=====  ==================  ===========  ===============================================
+1      bank 0 (pair 0)     MX           pins up, into channel 0
+2      bank 1 (pair 0)     R0           pins down, into channel 0
+3      bank 2 (pair 1)     MX           back to back with bank 1; pins up
+4      bank 3 (pair 1)     R0           pins down, into channel 1
+5      ``u_lss``           MX           back to back with bank 3; pins up, into the band
+=====  ==================  ===========  ===============================================
+
+The east stack holds banks 4 to 7 and ``u_bcoef`` in the same order. The scripts find
+the macros by their masters and number the banks by the pair and bank indexes in their
+instance names. Each macro keeps a hard halo of 10 um, and back-to-back macros stand two
+rows (7.56 um) apart, which leaves no row between them.
+
+The channel holds the pair's registers at the macro pins and its read select, and later
+the hold buffers of the SRAM inputs. Its width is set by the wires that leave it through
+its mouth at the canyon: per pair the shared address (9), write data (64), mask enables
+and the read and write enables go in, and the selected read word (64) comes out, about
+150 nets with their repair buffers. With 0.42 um tracks and the router's derating of
+Metal3 (0.3) and Metal5 (0.15), one micron of channel height carries 1.7 Metal3 and 2.0
+Metal5 tracks across the mouth.
+
+- The plan's 80 um channel gives about 300 horizontal tracks at the mouth, twice the
+  nets, but the mouth also carries the channel's own local wiring and the repair
+  buffers' detours.
+- The flow uses 140 um, about 520 tracks. At that width the global route of the first
+  netlist overflowed on 16 gcells of 7.2 um, 15 of them at the channel mouths, with the
+  worst edge one track short.
+
+The channels stay below the core's density. The placer takes a partial placement
+blockage as a full one, so the screen is a hard blockage one row high in every fourth
+row of the channel. At placement the channels hold 31% to 37% cells against 50% in the
+core, and 83% to 96% of each pair's flops sit in their own channel.
+
+Power grid
+----------
+
+The grid is the flow's own pdngen script: Metal1 rails under the rows, TopMetal1 straps
+that are the block's VDD and VSS pins, and over each SRAM Metal5 stripes (1.6 um wide,
+a VDD and a VSS stripe every 15 um) that cross the macro's upright Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) and meet the TopMetal1 straps above. There is no ring
+and nothing on TopMetal2. The pitch of 15 um puts at least two VDD stripes over the
+38.8 um of ``VDD!`` pins at each macro's pin edge.
+
+The static drop is held to 3% of 1.2 V (36 mV) on each rail. The power is estimated
+from the plan's 64,000 cells at 117.5 MHz and the typical corner:
+
+==========================================================  ==========
+part                                                        power
+==========================================================  ==========
+clock pins of 12,000 flops (22 fJ a cycle each)             31 mW
+clock tree wires and buffers, ungated                       15 mW
+logic, 52,000 cells at an activity of 0.15 (14 fJ a toggle)  15 mW
+SRAMs, four accesses a cycle at about 85 pJ                 40 mW
+total                                                       about 100 mW
+==========================================================  ==========
+
+The first netlist has 1.85 times the plan's logic, which scales the estimate to about
+150 mW (125 mA a rail). We size for that, and take the current as spread at 50 mA/mm2,
+twice the core average, because the cells and SRAMs leave parts of the core idle.
+
+The chip feeds the block where its TopMetal2 straps cross our TopMetal1 straps. We take
+a chip strap pitch of 150 um for each net. Each path from a feed to a cell then drops:
+
+- along a TopMetal1 strap (0.021 ohm/sq) between feeds 150 um apart, fed at both ends,
+  for a strap that collects the current of a 100 um wide stripe of the core:
+  ``J P R_s / w * L^2 / 8`` = 5e-8 x 100 x 0.021 / 4 x 150^2 / 8 = 0.07 mV,
+- along a Metal1 rail (0.135 ohm/sq, 0.44 um) between straps of its net 100 um apart,
+  for one row of current: 5e-8 x 3.78 x 0.307 x 100^2 / 8 = 0.07 mV,
+- through the via stack from Metal1 to TopMetal1 (about 2 ohm with the cuts that the
+  rail and strap allow) at 19 uA a stack: 0.04 mV,
+- inside an SRAM, along a Metal5 stripe (0.064 ohm/um) fed every 100 um, for 0.7 mA a
+  stripe: 0.07 mV.
+
+The sum stays far below 1% of the supply at any strap pitch that routing allows, so the
+straps are set by current density and by the chip's vias instead: 4 um wide on a pitch of
+100 um for each net. A strap then carries at most 4.5 mA against TopMetal1's 60 mA
+(15 mA/um), and each of the about 340 feeds of a net carries under 0.4 mA.
+
+TopMetal2 rule: lines wider than 5 um that run side by side for more than 50 um need 5 um
+between them. The block draws nothing on TopMetal2, so the rule binds only the chip's
+straps above it.
+
+Pins
+----
+
+The pin order is the committed file ``flow/ubr.pinorder``: each edge, then its ports in
+order (west and east from south to north, north from west to east), with a bus written
+as a range of bits. The pin script reads it, refuses a port that it lacks or a port on
+the south edge, and spreads each edge's pins evenly:
+
+=====  ============================================  ========  ===============================
+edge   ports                                         layer     span
+=====  ============================================  ========  ===============================
+west   ``rx_rst_n``, ``rx_clk``, ``s_axis_*``,       Metal3    band above the west stack
+       ``toff_*`` (78 pins)
+east   ``m_axis_*`` (75 pins)                        Metal3    band above the east stack
+north  ``scan_in``, test controls, ``hresetn``,      Metal2    whole edge, 20 um from corners
+       ``hclk``, ``ahb_*``, ``irq``, ``scan_out``
+       (118 pins)
+=====  ============================================  ========  ===============================
+
+On each edge the pins sit on the nearest free track of their layer. In the band of
+605 um the west pins stand about 7.5 um apart.
+
+Scan
+----
+
+Every flop is swapped for its scan twin of the same drive after the floorplan, by the
+flow's own odb script, because the stock scan command fails on this kit once the grid
+exists. After a first placement without timing the flops are stitched by place: each
+clock's flops are walked in 40 um bands of rows, left to right and back, and cut into
+that clock's chains. rx_clk holds 11,565 flops and hclk 468, so seven chains take rx_clk
+(1,652 or 1,653 flops) and one takes hclk. Gated rx clocks count as rx_clk. No chain ends
+on a synchronizer's first stage: such a flop is known by its register name
+(``sync_stage1_q``) or because it loads from the other clock or a constant, and it is
+moved off the end. The scan enable gets its buffer tree from the placement's repair,
+with a fan-out of at most 8.
+
+Checks
+------
+
+``make check-floorplan`` reads the placed DEF and the flow's settings and fails on any of:
+utilization off the target by more than 3 points (before the tree it is held against the
+target less the 15% growth), a macro off its stack place, orientation or halo, a pair not
+sharing its channel, a channel as dense as the core or holding less than half its pair's
+flops, a port off its edge or order or on the south edge, a scan chain that breaks, mixes
+clocks, ends on a synchronizer's first stage or differs from its clock's other chains by
+more than 10%, a scan flop outside the chains, a scan enable not reached through a tree
+of fan-out 8 or less, and a signal layer outside Metal1 to Metal5 or any shape on
+TopMetal2.
