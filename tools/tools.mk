@@ -25,32 +25,38 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 	OPENROAD_EXE=$(PNR) NUM_CORES=$(TOOL_THREADS) WORK_HOME=$(abspath $(ORFS_WORK)) \
 	SYNTH_NETLIST_FILES=$(abspath $(NETLIST))
 
-# The place-and-route tool warns of a query that matches nothing (STA-0366 and kin) and goes on,
-# so the stage logs are searched for these warnings.
-PNR_UNMATCHED := \[WARNING STA-03(36|37|38|39|47|49|52|53|54|55|56|57|58|59|60|61|62|63|64|65|66|67|68|69)\]
+# The place-and-route tool only warns of an SDC query that matches nothing ("port 'x' not
+# found", "-clock is empty") and goes on, so the stage logs are searched for these warnings.
+PNR_UNMATCHED := \[WARNING STA-[0-9]+\] .*( not found\.|is empty)
 
 # EQUIVALENCE
-# The placed netlist is proved against the RTL with scan_en held at 0. The scan outputs, which
+# The placed netlist is proved against the RTL with scan_en held at 0, from both resets. The
+# reference has x where the RTL reads past the end of a memory (the findings name them), and
+# an x there may take any value. The scan outputs, which
 # the RTL ties low, come off both designs. The checker refuses paths through a link, so it runs
 # in the real folder, with its inputs one folder below.
 EQ_BUDGET_S := 3600
+comma := ,
 # $(call run_equivalence,placed netlist,folder,log)
 run_equivalence = rm -rf $(2) && mkdir -p $(2)/in && cp -r $(SYNTH_DIR)/stages $(2)/in/stages && \
 	$(SYNTHESIS) ref --top $(TOP) --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-		$(foreach sram,$(SRAM_MASTERS),--blackbox $(sram)) --remove-port scan_out \
+		$(foreach sram,$(SRAM_MASTERS),--lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(sram)_slow_1p08V_125C.lib) --remove-port scan_out \
 		--findings $(2)/in/findings.txt -o $(2)/in/ref.v $(abspath $(RTL_FILES)) > $(3) 2>&1 && \
-	sed -e 's/^\(\s*\)output \(\[7:0\] \)\?scan_out\b/\1wire \2scan_out/' \
-		-e '/^module $(TOP)\b/,/);/s/\bscan_out\b\s*,\?//' $(1) > $(2)/in/placed.v && \
+	python3 tools/drop_port.py $(1) scan_out $(TOP) $(2)/in/placed.v && \
 	printf '%s\n' \
-		"input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/placed.v', 'in/ref.v.boxes']]" \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/placed.v', 'in/ref.v.boxes']" \
 		"verilog_design1_top: '$(TOP)'" \
 		"verilog_design2_top: '$(TOP)'" \
-		"liberty_files: ['$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib']" \
+		"liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,sg13g2_stdcell $(SRAM_MASTERS),'$(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(lib)_slow_1p08V_125C.lib'))]" \
 		"mode: replace" \
-		"golden_x: free" \
+		"golden_x: dont_care" \
 		"coarse_cells: true" \
 		"clock: ['rx_clk', 'hclk']" \
 		"constants: {scan_en: 0}" \
+		"reset: {rx_rst_n: 0, hresetn: 0}" \
+		"reset_cycles: 4" \
 		"control_rule: off" \
 		"hints: ['in/stages']" \
 		"threads: $(TOOL_THREADS)" \
