@@ -12,6 +12,9 @@ source [file join $constraints_dir ubr_clocks.tcl]
 set_case_analysis 0 [get_ports test_mode]
 
 # ENVIRONMENT
+# The flow repairs to 1.0 ns, under the 1.2 ns limit, because detailed routing and extraction
+# raised a few slews past the limit that repair had met on the global routes.
+set max_transition_ns 1.0
 source [file join $constraints_dir ubr_environment.tcl]
 
 # PORTS
