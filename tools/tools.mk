@@ -30,40 +30,33 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 PNR_UNMATCHED := \[WARNING STA-[0-9]+\] .*( not found\.|is empty)
 
 # EQUIVALENCE
-# The placed netlist is proved against the RTL with scan_en held at 0, from both resets. The
-# reference has x where the RTL reads past the end of a memory (the findings name them), and
-# an x there may take any value. The scan outputs, which
-# the RTL ties low, come off both designs. The checker refuses paths through a link, so it runs
-# in the real folder, with its inputs one folder below.
+# The placed netlist is proved against the RTL in two jobs: the synthesized netlist against the
+# RTL, guided by the synthesis stages, then the placed netlist against the synthesized one,
+# register by register. Both hold scan_en at 0, and the scan outputs, which the RTL ties low,
+# come off every design. The RTL job starts from both resets, and the reference has x where
+# the RTL reads past the end of a memory (the findings name them), which may take any value.
+# The checker refuses paths through a link and inputs in its working folder, so it runs in
+# the real folder behind the build link, with its inputs one folder below.
 EQ_BUDGET_S := 3600
 comma := ,
-# $(call run_equivalence,placed netlist,folder,log)
-run_equivalence = rm -rf $(2) && mkdir -p $(2)/in && cp -r $(SYNTH_DIR)/stages $(2)/in/stages && \
+EQ_LIBS = [$(subst $(eval) ,$(comma) ,$(foreach lib,sg13g2_stdcell $(SRAM_MASTERS),'$(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(lib)_slow_1p08V_125C.lib'))]
+# $(call equivalence_job,golden,candidate,report,settings...)
+equivalence_job = printf '%s\n' "input_paths:" "  - ['in/$(1)', 'in/ref.v.boxes']" "  - ['in/$(2)', 'in/ref.v.boxes']" \
+	"verilog_design1_top: '$(TOP)'" "verilog_design2_top: '$(TOP)'" "liberty_files: $(EQ_LIBS)" \
+	"clock: ['rx_clk', 'hclk']" "constants: {scan_en: 0}" "control_rule: off" "threads: $(TOOL_THREADS)" \
+	"budget_wall_s: $(EQ_BUDGET_S)" "report_json: $(3)" $(4)
+# $(call run_equivalence,synthesized netlist,placed netlist,folder,log)
+run_equivalence = rm -rf $(3) && mkdir -p $(3)/in && cp -r $(SYNTH_DIR)/stages $(3)/in/stages && \
 	$(SYNTHESIS) ref --top $(TOP) --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 		$(foreach sram,$(SRAM_MASTERS),--lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(sram)_slow_1p08V_125C.lib) --remove-port scan_out \
-		--findings $(2)/in/findings.txt -o $(2)/in/ref.v $(abspath $(RTL_FILES)) > $(3) 2>&1 && \
-	python3 tools/drop_port.py $(1) scan_out $(TOP) $(2)/in/placed.v && \
-	printf '%s\n' \
-		"input_paths:" \
-		"  - ['in/ref.v', 'in/ref.v.boxes']" \
-		"  - ['in/placed.v', 'in/ref.v.boxes']" \
-		"verilog_design1_top: '$(TOP)'" \
-		"verilog_design2_top: '$(TOP)'" \
-		"liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,sg13g2_stdcell $(SRAM_MASTERS),'$(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(lib)_slow_1p08V_125C.lib'))]" \
-		"mode: replace" \
-		"golden_x: dont_care" \
-		"coarse_cells: true" \
-		"clock: ['rx_clk', 'hclk']" \
-		"constants: {scan_en: 0}" \
-		"reset: {rx_rst_n: 0, hresetn: 0}" \
-		"reset_cycles: 4" \
-		"control_rule: off" \
-		"hints: ['in/stages']" \
-		"threads: $(TOOL_THREADS)" \
-		"budget_wall_s: $(EQ_BUDGET_S)" \
-		"report_json: report.json" \
-		> $(2)/job.yaml && \
-	cd $$(realpath $(2)) && $(EQUIVALENCE) --config job.yaml >> $(abspath $(3)) 2>&1 || { tail -30 $(abspath $(3)); exit 1; }
+		--findings $(3)/in/findings.txt -o $(3)/in/ref.v $(abspath $(RTL_FILES)) > $(4) 2>&1 && \
+	python3 tools/drop_port.py $(1) scan_out $(TOP) $(3)/in/synth.v && \
+	python3 tools/drop_port.py $(2) scan_out $(TOP) $(3)/in/placed.v && \
+	$(call equivalence_job,ref.v,synth.v,rtl_synth.json,"mode: replace" "golden_x: dont_care" "coarse_cells: true" \
+		"reset: {rx_rst_n: 0$(comma) hresetn: 0}" "reset_cycles: 4" "hints: ['in/stages']") > $(3)/rtl_synth.yaml && \
+	$(call equivalence_job,synth.v,placed.v,synth_placed.json,"registers: paired") > $(3)/synth_placed.yaml && \
+	cd $$(realpath $(3)) && $(EQUIVALENCE) --config rtl_synth.yaml >> $(abspath $(4)) 2>&1 && \
+	$(EQUIVALENCE) --config synth_placed.yaml >> $(abspath $(4)) 2>&1 || { tail -30 $(abspath $(4)); exit 1; }
 
 # VERSIONS
 tool-versions:
