@@ -117,7 +117,7 @@ $(EQ_DIR)/pass: $(RESULTS)/3_place.def
 	@mkdir -p $(BUILD)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) RUN_LOG_NAME_STEM=3_9_write_netlist > /dev/null
 	@start=$$(date +%s); \
-	( $(call run_equivalence,$(RESULTS)/3_place.v,$(EQ_DIR),$(BUILD)/equivalence.log) ) && \
+	( $(call run_equivalence,$(NETLIST),$(RESULTS)/3_place.v,$(EQ_DIR),$(BUILD)/equivalence.log) ) && \
 	echo "equivalence: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/equivalence_time.txt
 	touch $@
 

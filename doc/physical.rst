@@ -19,8 +19,9 @@ adds after synthesis:
 
 - Scan: every flop becomes its scan twin, which adds 14.5 um2 a flop (sg13g2_dfrbpq_1,
   49.0 um2, to sg13g2_sdfrbpq_1, 63.5 um2).
-- Clock tree, timing repair and hold buffers: 15% of the cell area after scan, the
-  growth that we saw on IHP blocks of this kind.
+- Clock tree, timing repair and hold buffers: 7% of the cell area after scan. The first
+  routed layout grew the scan netlist's cells from 1.79 to 1.95 mm2 (8%) and came out at
+  56.7% (Ponokai-UBR run records, sign-off run 2).
 
 The core is then the macro area plus the grown cell area over 0.56, at a width of 1.6
 times the height, rounded up to whole rows (3.78 um) and sites (0.48 um). The die adds a
@@ -32,21 +33,21 @@ quantity                                   plan             first netlist
 =========================================  ===============  ==============
 cells                                      64,000           118,209
 flops                                      --               12,033
-standard-cell area after synthesis         0.74 mm2 [#]_    1.620 mm2
+standard-cell area after synthesis         0.74 mm2 [#]_    1.617 mm2
 scan growth                                --               0.175 mm2
-placed area with tree and repairs          --               2.064 mm2
+placed area with tree and repairs          --               1.917 mm2
 macro area                                 1.387 mm2        1.387 mm2
-core area                                  2.71 mm2         5.072 mm2
-core (width x height)                      2.08 x 1.30 mm   2.855 x 1.784 mm
-canyon between the stacks                  510 um           1,286 um
-band above the stacks                      230 um           605 um
+core area                                  2.71 mm2         4.811 mm2
+core (width x height)                      2.08 x 1.30 mm   2.776 x 1.735 mm
+canyon between the stacks                  510 um           1,207 um
+band above the stacks                      230 um           556 um
 =========================================  ===============  ==============
 
 .. [#] The plan's figure already held scan, tree and repairs.
 
-The netlist holds nearly twice the plan's logic, so the core is nearly twice as large
-and the canyon and band grow with it. At placement the cells fill 50.5% of the free core,
-and 58% once the tree and repairs add their 15%.
+The netlist holds nearly twice the plan's logic, so the core is 1.8 times as large and
+the canyon and band grow with it. At placement the cells fill 54.7% of the free core, and
+58.5% with the 7% still to come.
 
 Macro stacks and channels
 -------------------------
@@ -80,14 +81,29 @@ Metal5 tracks across the mouth.
 - The plan's 80 um channel gives about 300 horizontal tracks at the mouth, twice the
   nets, but the mouth also carries the channel's own local wiring and the repair
   buffers' detours.
-- The flow uses 140 um, about 520 tracks. At that width the global route of the first
-  netlist overflowed on 16 gcells of 7.2 um, 15 of them at the channel mouths, with the
-  worst edge one track short.
+- The flow uses 140 um, about 520 tracks, which the first runs needed while the
+  channels were screened by partial blockages (Ponokai-UBR run records, macro channels).
 
 The channels stay below the core's density. The placer takes a partial placement
 blockage as a full one, so the screen is a hard blockage one row high in every fourth
-row of the channel. At placement the channels hold 31% to 37% cells against 50% in the
-core, and 83% to 96% of each pair's flops sit in their own channel.
+row of the channel. At placement the channels hold 41% to 42% cells against 54.7% in the
+core, and 70% to 93% of each pair's flops sit in their own channel.
+
+=====================================  ==========  ===========  ===============
+placement of the first netlist         overflow    setup (ns)   channel density
+=====================================  ==========  ===========  ===============
+140 um, screened                       147         -3.98        41% to 42%
+140 um, open                           887         +0.21        --
+80 um, screened                        5           +0.26        --
+140 um, screened (outline at 15%)      16          +0.08        31% to 37%
+=====================================  ==========  ===========  ===============
+
+Overflow counts gcells of 7.2 um at global route, and setup is the worst slack at the
+slow corner after placement, before the tree and its repairs. The screened channels take
+cells of other units as well, and at 7% growth the placer put part of the tracking
+CORDIC into the east channels, whose wires then run around the macros: that is the
+-3.98 ns. Repair after the tree recovers it (the first sign-off read +0.14 ns). Open
+channels filled up to 56% against 50.5% in the core, with the outline at 15%.
 
 Power grid
 ----------
@@ -114,7 +130,8 @@ total                                                       about 100 mW
 
 The first netlist has 1.85 times the plan's logic, which scales the estimate to about
 150 mW (125 mA a rail). We size for that, and take the current as spread at 50 mA/mm2,
-twice the core average, because the cells and SRAMs leave parts of the core idle.
+twice the core average, because the cells and SRAMs leave parts of the core idle. The
+first sign-off read 102 mW on its workload.
 
 The chip feeds the block where its TopMetal2 straps cross our TopMetal1 straps. We take
 a chip strap pitch of 150 um for each net. Each path from a feed to a cell then drops:
@@ -132,7 +149,8 @@ a chip strap pitch of 150 um for each net. Each path from a feed to a cell then 
 The sum stays far below 1% of the supply at any strap pitch that routing allows, so the
 straps are set by current density and by the chip's vias instead: 4 um wide on a pitch of
 100 um for each net. A strap then carries at most 4.5 mA against TopMetal1's 60 mA
-(15 mA/um), and each of the about 340 feeds of a net carries under 0.4 mA.
+(15 mA/um), and each of the about 320 feeds of a net carries under 0.4 mA. The first
+sign-off, fed at the chip's strap crossings, read a drop of 0.10%.
 
 TopMetal2 rule: lines wider than 5 um that run side by side for more than 50 um need 5 um
 between them. The block draws nothing on TopMetal2, so the rule binds only the chip's
@@ -158,7 +176,7 @@ north  ``scan_in``, test controls, ``hresetn``,      Metal2    whole edge, 20 um
 =====  ============================================  ========  ===============================
 
 On each edge the pins sit on the nearest free track of their layer. In the band of
-605 um the west pins stand about 7.5 um apart.
+556 um the west pins stand about 6.8 um apart.
 
 Scan
 ----
@@ -171,7 +189,8 @@ that clock's chains. rx_clk holds 11,565 flops and hclk 468, so seven chains tak
 (1,652 or 1,653 flops) and one takes hclk. Gated rx clocks count as rx_clk. No chain ends
 on a synchronizer's first stage: such a flop is known by its register name
 (``sync_stage1_q``) or because it loads from the other clock or a constant, and it is
-moved off the end. The scan enable gets its buffer tree from the placement's repair,
+moved off the end, as is a flop whose reset is tied off, so that each scan output is known
+after reset. The scan enable gets its buffer tree from the placement's repair,
 with a fan-out of at most 8.
 
 Checks
@@ -179,10 +198,10 @@ Checks
 
 ``make check-floorplan`` reads the placed DEF and the flow's settings and fails on any of:
 utilization off the target by more than 3 points (before the tree it is held against the
-target less the 15% growth), a macro off its stack place, orientation or halo, a pair not
+target less the 7% growth), a macro off its stack place, orientation or halo, a pair not
 sharing its channel, a channel as dense as the core or holding less than half its pair's
 flops, a port off its edge or order or on the south edge, a scan chain that breaks, mixes
-clocks, ends on a synchronizer's first stage or differs from its clock's other chains by
+clocks, ends on a synchronizer's first stage or on a flop without reset, or differs from its clock's other chains by
 more than 10%, a scan flop outside the chains, a scan enable not reached through a tree
 of fan-out 8 or less, and a signal layer outside Metal1 to Metal5 or any shape on
 TopMetal2.

@@ -102,29 +102,61 @@ dict for {clock chains} $chains_of {
     set flops [lmap entry [lsort -index 0 -integer [lsort -index 1 -integer \
         [lmap inst [dict keys [dict filter $domain value $clock]] {list {*}[place_key $inst] $inst}]]] {lindex $entry 2}]
     set count [llength $flops]
+
+    # segments of the walk, one for each chain
+    set segments {}
     set start 0
     set number 0
     foreach chain $chains {
         set end [expr {($count * ($number + 1)) / [llength $chains]}]
-        set members [lrange $flops $start [expr {$end - 1}]]
+        lappend segments [lrange $flops $start [expr {$end - 1}]]
         set start $end
         incr number
+    }
 
-        # keep first stages and flops without reset off the end
+    # keep first stages and flops without reset off the ends: the nearest flop that may end
+    # a chain takes the end's place, from this segment first, then from the others
+    set ends {}
+    for {set index 0} {$index < [llength $segments]} {incr index} {
+        set members [lindex $segments $index]
         set last [lindex $members end]
-        if {[dict exists $first_stage $last] || [dict exists $unreset $last]} {
-            for {set spare [expr {[llength $members] - 2}]} {$spare >= 0} {incr spare -1} {
-                set candidate [lindex $members $spare]
-                if {![dict exists $first_stage $candidate] && ![dict exists $unreset $candidate]} break
-            }
-            if {$spare < 0} {
-                utl::error FLW 954 "chain $chain has no flop with a reset to end on"
-            }
-            set moved [lindex $members $spare]
-            set members [lreplace $members $spare $spare]
-            lappend members $moved
+        if {![dict exists $first_stage $last] && ![dict exists $unreset $last]} {
+            lappend ends $last
+            continue
         }
+        set found ""
+        set order [list $index]
+        for {set step 1} {$step < [llength $segments]} {incr step} {
+            foreach other [list [expr {$index + $step}] [expr {$index - $step}]] {
+                if {$other >= 0 && $other < [llength $segments]} { lappend order $other }
+            }
+        }
+        foreach other $order {
+            set pool [lindex $segments $other]
+            for {set spare [expr {[llength $pool] - ($other == $index ? 2 : 1)}]} {$spare >= 0} {incr spare -1} {
+                set candidate [lindex $pool $spare]
+                if {[dict exists $first_stage $candidate] || [dict exists $unreset $candidate] || $candidate in $ends} continue
+                set found [list $other $spare $candidate]
+                break
+            }
+            if {$found ne ""} break
+        }
+        if {$found eq ""} {
+            utl::error FLW 954 "no flop of [dict get $domain $last] can end a chain"
+        }
+        lassign $found other spare candidate
+        if {$other == $index} {
+            set members [lreplace $members $spare $spare]
+            lappend members $candidate
+        } else {
+            lset segments $other [lreplace [lindex $segments $other] $spare $spare $last]
+            lset members end $candidate
+        }
+        lset segments $index $members
+        lappend ends $candidate
+    }
 
+    foreach chain $chains members $segments {
         set scan_in [$block findBTerm "scan_in\[$chain\]"]
         set scan_out [$block findBTerm "scan_out\[$chain\]"]
         set previous [$scan_in getNet]

@@ -224,10 +224,11 @@ verdict pins [expr {![llength $problems] && ![dict exists $order south]}] \
 # SCAN CHAINS
 # Chains are traced from scan_in[i] through buffers, scan input to Q, to scan_out[i].
 source $::env(UBR_SCAN_CHAINS)
-# Repair puts buffers and pairs of inverters on these nets, so they are traced through both.
+# Repair puts buffers, pairs of inverters and hold delay cells on these nets, so they are
+# traced through all three.
 proc repeater_output {inst} {
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_buf_} $master]} { return [$inst findITerm X] }
+    if {[regexp {^sg13g2_(buf_|dlygate)} $master]} { return [$inst findITerm X] }
     if {[regexp {^sg13g2_inv_} $master]} { return [$inst findITerm Y] }
     return ""
 }
@@ -278,6 +279,19 @@ proc first_stage {inst} {
     if {[string match $::env(UBR_SYNC_FIRST_STAGE) [$inst getName]]} { return 1 }
     return 0
 }
+proc driver_of {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "" || [repeater_output $driver] eq ""} { return $driver }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+proc unreset {inst} {
+    set driver [driver_of [[$inst findITerm RESET_B] getNet]]
+    expr {$driver ne "" && [string match sg13g2_tie* [[$driver getMaster] getName]]}
+}
 set problems {}
 set lengths [dict create]
 set chained [dict create]
@@ -316,6 +330,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         lappend problems "chain $chain runs on {$clocks}, planned [lindex $scan_chain_clocks $chain]"
     }
     if {$last ne "" && [first_stage $last]} { lappend problems "chain $chain ends on the synchronizer stage [$last getName]" }
+    if {$last ne "" && [unreset $last]} { lappend problems "chain $chain ends on [$last getName], which has no reset" }
     dict lappend lengths [lindex $clocks 0] $length
     puts [format "     chain %d: %s, %d flops, last %s" $chain [join $clocks ,] $length [expr {$last eq "" ? "-" : [$last getName]}]]
 }

@@ -55,7 +55,7 @@ for box in macros:
     fill(box, (150, 160, 180), outline=True)
 # Overflow as a share of the gcell's capacity: yellow at the first track short, red at half.
 for box, overflow, cap in cells:
-    share = min(1.0, overflow / (0.5 * cap))
+    share = max(0.0, min(1.0, overflow / (0.5 * cap)))
     fill(box, (255, int(230 * (1 - share)), 0))
 fill(die, (255, 255, 255), outline=True)
 
