@@ -1,0 +1,18 @@
+name,figure,value
+ubr,bench_symbol_cycles,240
+ubr,bench_traffic_end_ns,481998
+ubr,bench_traffic_start_ns,222170
+ubr,bench_update_cycles,279
+ubr,cell_area_um2,1.94615e+06
+ubr,core_area_um2,4.81697e+06
+ubr,die_area_um2,4.84632e+06
+ubr,excepted_endpoints,1354
+ubr,exceptions,8
+ubr,hold_slack_ns,0.067686
+ubr,max_delays_ns,8.51
+ubr,period_ns,8.51
+ubr,power_mw,102.535
+ubr,setup_slack_ns,0.276743
+ubr,synth_cells,118199
+ubr,timed_endpoints,54225
+ubr,wire_length_um,5.95866e+06
