@@ -144,8 +144,9 @@ the demapper holds ``m_axis_tready`` low.
 Test mode
 ---------
 
-The block has full scan with eight chains. Chains 0 to 5 are clocked by
-rx_clk and chains 6 and 7 by hclk, and no chain mixes clocks. The chain order
+The block has full scan with eight chains. Chains 0 to 6 are clocked by
+rx_clk (1,652 or 1,653 flops each) and chain 7 by hclk (468 flops), and no
+chain mixes clocks. The chain order
 follows placement and is given by the final netlist, and the run records give
 the chain lengths. The SRAMs are not in the chains, and their BIST inputs are
 tied off inside the block.
@@ -163,6 +164,8 @@ capture        1            0            both from the tester
   bypasses its synchronizer, so the tester controls both resets directly.
 - ``scan_en`` also drives the test enable (SCE) of every clock gate, so the
   gated clocks run during shift whatever the gates' functional enables are.
+- In test mode the hclk side reads the rx_clk side as held in reset
+  (STATUS.RXRST is 1) and answers every rx access with ERROR.
 - In shift mode every port has a budget of 40% of the 50 ns period. Capture
   runs the functional paths at the tester's clock, so the functional timing
   covers it.

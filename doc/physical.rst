@@ -40,14 +40,14 @@ macro area                                 1.387 mm2        1.387 mm2
 core area                                  2.71 mm2         4.811 mm2
 core (width x height)                      2.08 x 1.30 mm   2.776 x 1.735 mm
 canyon between the stacks                  510 um           1,207 um
-band above the stacks                      230 um           556 um
+band above the stacks                      230 um           676 um
 =========================================  ===============  ==============
 
 .. [#] The plan's figure already held scan, tree and repairs.
 
 The netlist holds nearly twice the plan's logic, so the core is 1.8 times as large and
-the canyon and band grow with it. At placement the cells fill 54.7% of the free core, and
-58.5% with the 7% still to come.
+the canyon and band grow with it. At placement the cells fill 54.4% of the free core, and
+58.2% with the 7% still to come.
 
 Macro stacks and channels
 -------------------------
@@ -78,32 +78,31 @@ and the read and write enables go in, and the selected read word (64) comes out,
 Metal3 (0.3) and Metal5 (0.15), one micron of channel height carries 1.7 Metal3 and 2.0
 Metal5 tracks across the mouth.
 
-- The plan's 80 um channel gives about 300 horizontal tracks at the mouth, twice the
-  nets, but the mouth also carries the channel's own local wiring and the repair
-  buffers' detours.
-- The flow uses 140 um, about 520 tracks, which the first runs needed while the
-  channels were screened by partial blockages (Ponokai-UBR run records, macro channels).
+Channels of 80 um give about 300 horizontal tracks at the mouth, twice the nets, which
+leaves the channel's own wiring and the repair buffers' detours enough room. The flow
+still uses 140 um, the width of the signed-off layout, and the planned 80 um is the
+width to return to once it has been carried through the tree, routing and sign-off.
 
 The channels stay below the core's density. The placer takes a partial placement
 blockage as a full one, so the screen is a hard blockage one row high in every fourth
-row of the channel. At placement the channels hold 41% to 42% cells against 54.7% in the
-core, and 70% to 93% of each pair's flops sit in their own channel.
+row of the channel. With the channels open or screened by partial blockages, the first
+runs needed 140 um channels (Ponokai-UBR run records, macro channels). With the row
+screens the planned 80 um measure better at placement and global route:
 
 =====================================  ==========  ===========  ===============
 placement of the first netlist         overflow    setup (ns)   channel density
 =====================================  ==========  ===========  ===============
+80 um, screened                        5           +0.26        38% to 39%
 140 um, screened                       147         -3.98        41% to 42%
 140 um, open                           887         +0.21        --
-80 um, screened                        5           +0.26        --
-140 um, screened (outline at 15%)      16          +0.08        31% to 37%
 =====================================  ==========  ===========  ===============
 
-Overflow counts gcells of 7.2 um at global route, and setup is the worst slack at the
-slow corner after placement, before the tree and its repairs. The screened channels take
-cells of other units as well, and at 7% growth the placer put part of the tracking
-CORDIC into the east channels, whose wires then run around the macros: that is the
--3.98 ns. Repair after the tree recovers it (the first sign-off read +0.14 ns). Open
-channels filled up to 56% against 50.5% in the core, with the outline at 15%.
+Overflow counts gcells of 7.2 um at global route, setup is the worst slack at the slow
+corner after placement (before the tree and its repairs), and the core's density is
+54.4%. In the wide screened channels the placer put part of the tracking CORDIC into the
+east channels, whose wires then ran around the macros: that is the -3.98 ns. At 80 um,
+84% to 89% of each pair's flops sit in their own channel, and none of the 5 overflowing
+gcells lies in a channel.
 
 Power grid
 ----------
@@ -118,15 +117,15 @@ and nothing on TopMetal2. The pitch of 15 um puts at least two VDD stripes over 
 The static drop is held to 3% of 1.2 V (36 mV) on each rail. The power is estimated
 from the plan's 64,000 cells at 117.5 MHz and the typical corner:
 
-==========================================================  ==========
-part                                                        power
-==========================================================  ==========
-clock pins of 12,000 flops (22 fJ a cycle each)             31 mW
-clock tree wires and buffers, ungated                       15 mW
-logic, 52,000 cells at an activity of 0.15 (14 fJ a toggle)  15 mW
-SRAMs, four accesses a cycle at about 85 pJ                 40 mW
-total                                                       about 100 mW
-==========================================================  ==========
+=============================================================  ============
+part                                                           power
+=============================================================  ============
+clock pins of 12,000 flops (22 fJ a cycle each)                31 mW
+clock tree wires and buffers, ungated                          15 mW
+logic, 52,000 cells at an activity of 0.15 (14 fJ a toggle)    15 mW
+SRAMs, four accesses a cycle at about 85 pJ                    40 mW
+total                                                          about 100 mW
+=============================================================  ============
 
 The first netlist has 1.85 times the plan's logic, which scales the estimate to about
 150 mW (125 mA a rail). We size for that, and take the current as spread at 50 mA/mm2,
@@ -176,7 +175,7 @@ north  ``scan_in``, test controls, ``hresetn``,      Metal2    whole edge, 20 um
 =====  ============================================  ========  ===============================
 
 On each edge the pins sit on the nearest free track of their layer. In the band of
-556 um the west pins stand about 6.8 um apart.
+676 um the west pins stand about 8.4 um apart.
 
 Scan
 ----
