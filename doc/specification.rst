@@ -474,6 +474,16 @@ the channels, the grid and the pins. In short:
   pins join the rx_clk tree two buffer levels above the leaf net of the
   registers that take their read data, each through a buffer of its own.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit a03104c, the last change that a sign-off run
+asked for (the test-mode gate on the rx reset-state synchronizer). The
+layout built from it has a core of 2776.32 x 1735.02 um and a die of
+2781.12 x 1742.58 um, with the placed cells at 56.7% of the core less the
+macros. A later RTL change needs a reason from a report, a review or a
+failing test.
+
 Test
 ----
 

@@ -6,3 +6,9 @@ place-140um,c5644c2,global route after placement,+0.46,0,-0.69,5,,1630000,"140 u
 route-1,7d7fdb6,GDS,+0.66 (after the tree),0,+0.10 (after the tree),0,0,1940174,"full flow in about 3 minutes; 703 delay cells"
 signoff-1,7d7fdb6,whole sign-off (DRC extra rules not finished),func met at every corner; shift -19.85,,met,0,0 (main decks),1940174,"misses: size, structure, crossings, rtl, electrical, slack and constrained in shift"
 route-2,398227d,GDS,+0.43 (after the tree),0,+0.10 (after the tree),,0,1946149,"core 2776 x 1735 um, 56.7% utilization; chains end on reset flops"
+signoff-2,398227d,whole sign-off,+0.143,0,+0.054 (fast),,stale GDS,1946149,"26 checks pass; GDS older than the database, electrical 1.235 ns"
+route-3,4558a54,GDS,+0.22 (after the tree),0,+0.10 (after the tree),,0,1946145,"repair 20% under the slew and load limits"
+signoff-3,4558a54,whole sign-off,+0.277,0,+0.068 (fast),,0,1946145,"28 checks pass, DRC and LVS among them; electrical 3 pins at 1.29 ns"
+route-4,dbdc701,GDS,-3.98 at placement; +0.55 after the tree,,+0.10 (after the tree),,0,1952599,"flow repairs to 1.0 ns; 140 um channels"
+signoff-4,dbdc701,whole sign-off,+0.305,0,+0.058 (fast),,0,1952599,"28 checks pass; electrical 2 pins at 1.326 and 1.21 ns on one net round the west stack"
+route-5,570225c,GDS,+0.256 at placement; +0.72 after the tree,0,+0.10 (after the tree),5 (after placement),0,,"planned 80 um channels with screens"
