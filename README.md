@@ -12,48 +12,54 @@ macros, laid out flat as one level.
 
 ![routed layout](runs/ubr_layout.png)
 
-The routed base revision, 2776 x 1735 um core (run route-2).
+The routed base revision, 2776 x 1735 um core (run route-5).
 
 ## Targets and results
 
-Figures are from commit 398227d unless the run says otherwise; the runs are
-in `runs/runs.csv`, with a record for each run that decided something.
+Figures are from sign-off run 4 (commit dbdc701) and the layout runs after
+it; the runs are in `runs/runs.csv`, with a record for each run that decided
+something. The design is not signed off: two items stand open in
+`signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| rx_clk | 8.51 ns (117.5 MHz), 0.25 ns setup uncertainty | setup met in func at slow, typical and fast | signoff-1 |
-| hclk | 20 ns, 0.6 ns setup uncertainty | met | signoff-1 |
-| hold | 40 ps uncertainty, slow and fast corners | met in func | signoff-1 |
-| shift mode | 20 MHz | missed by 19.85 ns on one path in signoff-1, fixed in a03104c | signoff-2 |
-| max transition | 1.2 ns | one SRAM clock pin at 0.66 ns over its own 0.60 ns limit in signoff-1, fixed | signoff-2 |
-| port budgets | west 3.4 ns, offset 3.4 ns, east 3.8 ns, AHB 11 ns | sdc and clocks checks pass | signoff-1 |
-| utilization | 56% | 56.7% (cells 1.946 mm2 over core less macros 3.430 mm2) | route-2 |
-| aspect ratio | near 1.6:1 | 1.60 | route-2 |
-| pins | stream in and offset west, stream out east, AHB north, none south | floorplan check passes | route-2 |
-| layers | Metal1 to Metal5 signals, TopMetal1 grid, no TopMetal2 | routing and floorplan checks pass | route-2 |
-| static IR drop | 3% per rail | passes over the pin shapes (signoff-1); with the chip's straps as feed points: see signoff-2 | signoff-2 |
-| update latency | at most 280 cycles | 279 cycles | bench, workload |
-| symbol rate | at most 240 cycles a symbol | 240 cycles | bench, workload |
-| cell count | about 32,000 (lock: 64,000 planned, 96,000 allowed) | 114,720 logic cells, 118,209 in all | signoff-2 |
-| hold buffers after the ECO | under 10% of cell area | ECO not built yet | |
+| rx_clk setup | 8.51 ns (117.5 MHz), 0.25 ns uncertainty, 5% OCV, slow corner | +0.305 ns | signoff-4 |
+| hold | 40 ps uncertainty, fast and slow corners | +0.058 ns (fast) | signoff-4 |
+| hclk and shift mode | 20 ns; 50 ns | met; shift setup +2.0 ns | signoff-4 |
+| max transition | 1.2 ns | two pins at 1.326 and 1.21 ns on one net (open) | signoff-4 |
+| port budgets | west 3.4 ns, offset 3.4 ns, east 3.8 ns, AHB 11 ns, from the mean clock arrival | sdc and clocks checks pass; port skew 0.20 ns | signoff-4 |
+| utilization | 56% | 56.9% (1.953 mm2 of cells over 3.430 mm2) | signoff-4 |
+| outline | rectangle near 1.6:1 | 2776 x 1735 um core, 1.60:1 | route-5 |
+| pins | stream in and offset west, stream out east, AHB north, none south | floorplan check passes | route-5 |
+| layers | signals Metal1 to Metal5, grid on TopMetal1, TopMetal2 free | routing and floorplan checks pass | signoff-4 |
+| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.09% at 102.6 mW | signoff-4 |
+| update latency | at most 280 cycles | 279 cycles | bench workload |
+| symbol rate | at most 240 cycles a symbol | 240 cycles | bench workload |
+| DRC, LVS, antennas | no marker | pass (kit's extra rule sets left out) | signoff-4 |
+| cell count | about 32,000 (lock: 64,000 planned, 96,000 allowed) | 114,717 logic cells (open) | signoff-4 |
+| hold buffers after the ECO | under 10% of cell area | ECO not built | |
 
 ## What is closed and what is open
 
-Closed: the specification and its review, the reference model and the
-self-checking testbench (nine runs, coverage and mutants pass), the RTL of
-every unit, constraints for both modes, the flow from synthesis to GDS, the
-floorplan, scan, clock-tree and grid scripts, and the project's own checks
-(floorplan and scan targets, scan shift through every chain, four-state run
-after reset).
+Closed: the specification and its three reviews, the reference model and
+the self-checking testbench (nine runs; coverage and mutants pass), the RTL
+of every unit (frozen at commit a03104c), constraints for both modes, the
+flow from synthesis to GDS in about three minutes, the floorplan on the
+planned macro stacks with 80 um channels, scan, clock tree and grid scripts,
+and the project's own checks (floorplan and scan targets, scan shift through
+every chain, four-state run after reset). Sign-off runs 3 and 4 passed 28
+checks each.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The design is not signed off. The cell count is 3.6 times the
-  requirements' estimate and over sign-off's size bar. The full datapath
-  at LANES = 2 is that large (Trial synthesis and LANES record); no
-  function was cut.
+- size: 114,717 logic cells, 3.6 times the requirements' estimate and over
+  sign-off's bar of 96,000. The full datapath at LANES = 2 is that large
+  (Trial synthesis and LANES record); no function was cut.
+- electrical: two pins over the transition limit on one net that detailed
+  routing takes round the west stack; the scripted repair on the routed
+  database is not written yet.
 - The ECO revision (outdoor stepping) is not built.
-- The kit's extra DRC rules are left out for this die size (`[decks]
+- The kit's extra DRC rule sets are left out for this die size (`[decks]
   extra_rules = false`); the main, front-end, back-end and well decks run.
 
 ## Building and testing
