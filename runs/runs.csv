@@ -12,3 +12,4 @@ signoff-3,4558a54,whole sign-off,+0.277,0,+0.068 (fast),,0,1946145,"28 checks pa
 route-4,dbdc701,GDS,-3.98 at placement; +0.55 after the tree,,+0.10 (after the tree),,0,1952599,"flow repairs to 1.0 ns; 140 um channels"
 signoff-4,dbdc701,whole sign-off,+0.305,0,+0.058 (fast),,0,1952599,"28 checks pass; electrical 2 pins at 1.326 and 1.21 ns on one net round the west stack"
 route-5,570225c,GDS,+0.256 at placement; +0.72 after the tree,0,+0.10 (after the tree),5 (after placement),0,,"planned 80 um channels with screens"
+signoff-5,570225c,whole sign-off,+0.347,0,+0.019 (fast),5 (after placement),0,1935959,"all 28 judged checks pass; only size open"

@@ -16,27 +16,27 @@ The routed base revision, 2776 x 1735 um core (run route-5).
 
 ## Targets and results
 
-Figures are from sign-off run 4 (commit dbdc701) and the layout runs after
-it; the runs are in `runs/runs.csv`, with a record for each run that decided
-something. The design is not signed off: two items stand open in
-`signoff/pending`.
+Figures are from sign-off run 5 on commit 570225c; the runs are in
+`runs/runs.csv`, with a record for each run that decided something. The
+design is not signed off: the cell count stands open in `signoff/pending`,
+and every other check of that run passed.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| rx_clk setup | 8.51 ns (117.5 MHz), 0.25 ns uncertainty, 5% OCV, slow corner | +0.305 ns | signoff-4 |
-| hold | 40 ps uncertainty, fast and slow corners | +0.058 ns (fast) | signoff-4 |
-| hclk and shift mode | 20 ns; 50 ns | met; shift setup +2.0 ns | signoff-4 |
-| max transition | 1.2 ns | two pins at 1.326 and 1.21 ns on one net (open) | signoff-4 |
-| port budgets | west 3.4 ns, offset 3.4 ns, east 3.8 ns, AHB 11 ns, from the mean clock arrival | sdc and clocks checks pass; port skew 0.20 ns | signoff-4 |
-| utilization | 56% | 56.9% (1.953 mm2 of cells over 3.430 mm2) | signoff-4 |
+| rx_clk setup | 8.51 ns (117.5 MHz), 0.25 ns uncertainty, 5% OCV, slow corner | +0.347 ns | signoff-5 |
+| hold | 40 ps uncertainty, fast and slow corners | +0.019 ns (fast) | signoff-5 |
+| hclk and shift mode | 20 ns; 50 ns | met; shift setup +2.9 ns | signoff-5 |
+| max transition | 1.2 ns | met | signoff-5 |
+| port budgets | west 3.4 ns, offset 3.4 ns, east 3.8 ns, AHB 11 ns, from the mean clock arrival | sdc and clocks checks pass; port skew 0.15 ns | signoff-5 |
+| utilization | 56% | 56.4% (1.936 mm2 of cells over 3.430 mm2) | signoff-5 |
 | outline | rectangle near 1.6:1 | 2776 x 1735 um core, 1.60:1 | route-5 |
 | pins | stream in and offset west, stream out east, AHB north, none south | floorplan check passes | route-5 |
-| layers | signals Metal1 to Metal5, grid on TopMetal1, TopMetal2 free | routing and floorplan checks pass | signoff-4 |
-| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.09% at 102.6 mW | signoff-4 |
+| layers | signals Metal1 to Metal5, grid on TopMetal1, TopMetal2 free | routing and floorplan checks pass | signoff-5 |
+| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.05% at 102.6 mW | signoff-5 |
 | update latency | at most 280 cycles | 279 cycles | bench workload |
 | symbol rate | at most 240 cycles a symbol | 240 cycles | bench workload |
-| DRC, LVS, antennas | no marker | pass (kit's extra rule sets left out) | signoff-4 |
-| cell count | about 32,000 (lock: 64,000 planned, 96,000 allowed) | 114,717 logic cells (open) | signoff-4 |
+| DRC, LVS, antennas | no marker | pass (kit's extra rule sets left out) | signoff-5 |
+| cell count | about 32,000 (lock: 64,000 planned, 96,000 allowed) | 114,717 logic cells (open) | signoff-5 |
 | hold buffers after the ECO | under 10% of cell area | ECO not built | |
 
 ## What is closed and what is open
@@ -47,20 +47,19 @@ of every unit (frozen at commit a03104c), constraints for both modes, the
 flow from synthesis to GDS in about three minutes, the floorplan on the
 planned macro stacks with 80 um channels, scan, clock tree and grid scripts,
 and the project's own checks (floorplan and scan targets, scan shift through
-every chain, four-state run after reset). Sign-off runs 3 and 4 passed 28
-checks each.
+every chain, four-state run after reset).
 
-Open (each stands in `signoff/pending` with its figure):
+Open:
 
-- size: 114,717 logic cells, 3.6 times the requirements' estimate and over
-  sign-off's bar of 96,000. The full datapath at LANES = 2 is that large
-  (Trial synthesis and LANES record); no function was cut.
-- electrical: two pins over the transition limit on one net that detailed
-  routing takes round the west stack; the scripted repair on the routed
-  database is not written yet.
+- size (in `signoff/pending`): 114,717 logic cells, 3.6 times the
+  requirements' estimate and over sign-off's bar of 96,000. The full
+  datapath at LANES = 2 is that large (Trial synthesis and LANES record); no
+  function was cut.
 - The ECO revision (outdoor stepping) is not built.
 - The kit's extra DRC rule sets are left out for this die size (`[decks]
   extra_rules = false`); the main, front-end, back-end and well decks run.
+- `make signoff` and `make views` have not been run as single commands from
+  a clean checkout; their stages were run one by one.
 
 ## Building and testing
 
