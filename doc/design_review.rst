@@ -230,11 +230,12 @@ Status after the first full pass
   (runs ``workload``, ``nodes``, ``backpressure``, ``malformed``, ``ahb``,
   ``reset_rx``, ``reset_h``, ``phase`` and ``gap``).
 - The channel finding is covered by the global route after placement: 5
-  overflowing gcells with 140 um channels (run records, Macro channels at
-  placement).
+  overflowing gcells, none in the channels, with the planned 80 um channels
+  screened by blockage rows (run records, Macro channels at placement, and
+  sign-off run 5).
 - SRAM input hold is repaired in the base with 0.1 ns of margin: 703 delay
   cells, and hold met at the slow, typical and fast corners in sign-off
-  run 2.
+  runs 2 to 5 (+19 ps at the fast corner in run 5).
 - The slope's precision, the offset's sign and the tracker seed are held to
   the model bit for bit by the ``phase`` run; the interface requirement on
   the stall between the probes is in the integration notes.

@@ -80,8 +80,8 @@ Metal5 tracks across the mouth.
 
 Channels of 80 um give about 300 horizontal tracks at the mouth, twice the nets, which
 leaves the channel's own wiring and the repair buffers' detours enough room. The flow
-still uses 140 um, the width of the signed-off layout, and the planned 80 um is the
-width to return to once it has been carried through the tree, routing and sign-off.
+uses the planned 80 um, which sign-off run 5 carried through the tree, routing and the
+whole sign-off.
 
 The channels stay below the core's density. The placer takes a partial placement
 blockage as a full one, so the screen is a hard blockage one row high in every fourth

@@ -452,7 +452,7 @@ the channels, the grid and the pins. In short:
 - The core is 2776 x 1735 um (1.60:1), sized from the synthesized area so
   that the placed cells fill 56% of the core less the macros.
 - Two macro stacks stand flush with the south edge and with the west and
-  east edges. From the south, each holds a bank pair facing a 140 um channel,
+  east edges. From the south, each holds a bank pair facing an 80 um channel,
   the next pair standing back to back with it and facing the next channel,
   and the scratch (west) or coefficient (east) SRAM facing north. The channels
   hold each pair's register rows at the macro pins, at about 40% density.

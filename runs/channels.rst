@@ -52,3 +52,14 @@ run                 overflow    setup (ns)   channels
 
 The congestion map of the last run (ubr_congestion_140um.png beside this record)
 shows five overflowing gcells: two in the channels, two in the canyon, one at a macro edge.
+
+Back to 80 um
+-------------
+
+With the registered field enables in place, the channels were screened by
+hard blockage rows (one row in four) instead of being left open. At the
+smaller core of 56% the 140 um channels then placed at -3.98 ns, because the
+placer pulled part of the tracking CORDIC into them, while the planned
+80 um channels placed at +0.26 ns with 5 overflowing gcells, none of them in
+a channel, and 38 to 39% channel density. The flow uses 80 um from commit
+570225c on, and sign-off run 5 judged that layout.
