@@ -349,9 +349,22 @@ their bank's registers.
 Latency and throughput
 ----------------------
 
-The sequence from the last probe-B beat to the first payload beat, counted at
-the handshakes (the bench figure ``update_cycles``), must be at most 280
-cycles. The budget at ``LANES = 2``:
+The update latency is the receiver's own time from probe B to the payload. It
+is counted in rx_clk cycles from the handshake of probe B's last beat to the
+handshake of the first payload beat, for a source that offers that beat from
+the next cycle on, and it must be at most 280 cycles. The bench figure
+``update_cycles`` is the largest count over every burst of the workload run.
+
+Idle cycles that the source inserts are not part of it. Gaps within probe B
+come before the count starts. When the source offers the first payload beat
+later than the cycle after probe B, the count ends at the first cycle after
+probe B in which ``s_axis_tready`` is high, because the receiver would have
+taken the beat there. The count also assumes room in the output buffer, which
+holds once the sink has taken the previous burst's payload. A sink that still
+holds the buffer full stalls the input as the interface notes describe
+(Ponokai-UBR interface, Streams).
+
+The budget at ``LANES = 2``:
 
 ==================================================================  ======
 step                                                                cycles
@@ -367,7 +380,26 @@ total, against 280                                                     278
 
 The update's first reads are issued ``CS_LEAD`` (4) cycles before the
 CORDIC's last output, because the phase-frame rotation is the pipe's first
-stage after the reads. The measured figure is in the run records.
+stage after the reads. The workload run measures 279 cycles in every burst,
+one more than the table, whose steps leave that cycle unaccounted. A change
+anywhere on the update path must measure the figure again.
+
+No step of the budget depends on the traffic. Window accesses take only the
+bank cycles that the probe-B reads and the pass leave free, and every write
+that meets the pass waits for it (Node table above, and Ponokai-UBR
+interface, Requests that meet). We still take the figure as a worst case,
+over bursts with each of the following conditions, and the workload run fails
+when one of them was never met:
+
+- back-to-back bursts, with probe A offered in the cycle after the previous
+  burst's last payload beat,
+- AHB traffic on the burst's node issued while its pass runs (window reads
+  and writes, and HOLD, COMMIT and VALID writes with the node's bit set),
+- the first burst of a node after software cleared its ``VALID`` bit, and the
+  first after an ``rx_rst_n`` reset declared the table lost,
+- source gaps in the middle of probe B, before its last beat, and before the
+  first payload beat, shorter and longer than the pass,
+- a sink that is not ready when the first payload beat is accepted.
 
 The symbol rate is two subcarriers a cycle: the bench figure
 ``symbol_cycles``, from one payload symbol's first beat to the next one's, is
@@ -442,6 +474,26 @@ update until its last output has left. The update pipes have one gate, open
 from the end of probe A until two cycles after the update's last write.
 
 The block is one level, so there is no hierarchy to time flat.
+
+Size
+----
+
+The requirements estimate the block at about 32,000 cell instances, an
+estimate that stands until trial synthesis. Trial synthesis of the full RTL
+at ``LANES = 2``, the smallest value accepted, counted 118,058 cells, 12,266
+of them registers (Ponokai-UBR run records, Trial synthesis and LANES). The
+specification's size limit follows that count: 236,000 cells, twice the
+trial count. The estimate and the count differ by a factor of 3.7 for two
+reasons:
+
+- The kit has no full-adder cell, so the 12 x 16 multipliers of the
+  coefficient unit and the lanes, the rotating and vectoring CORDICs and the
+  34-bit sums of the slope and probe units are built of simple gates.
+- The datapath moves two subcarriers a cycle at 117.5 MHz, so the update
+  pipe, the ramp rotators and the lanes are built twice, once for each
+  subcarrier of a beat, each with its pipeline registers.
+
+No function was cut to reach a size, and no logic was added to reach one.
 
 Floorplan and clocking
 ----------------------
