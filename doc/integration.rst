@@ -192,24 +192,97 @@ records give the block's measured drop and its power.
 Hand-off views
 --------------
 
-``make views`` builds the views of the base revision. The ECO revision and its
-views are not built yet. Each set holds:
+Each revision of the block is handed over as one folder of views, which
+``make views VARIANT=base`` (or ``VARIANT=eco``) writes from that revision's
+final layout. The target reads the flow's results of the revision and never
+runs the flow, so the layout must be built first. A step reruns only when the
+contents of its inputs change, and every file is also a make target of its
+own. With the default build folder the base revision's views are:
 
-=======================  ====================================================
-view                     content
-=======================  ====================================================
-routed database (DEF)    placement and routing of the block
-GDS                      full layout of the block, SRAM macros included
-final netlist            gate-level netlist after routing, chains stitched
-SPEF                     parasitics of the routed block
-SDC, one for each mode   the block's constraints in ``func`` and ``shift``
-LEF                      abstract with outline, pins, straps and obstructions
-Liberty                  timing model of the block at its pins
-sign-off configuration   modes, limits and port budgets used at sign-off
-pin-order file           order of the pins on each edge
-=======================  ====================================================
+====================  ===========================  =================================================
+view                  file                         make target
+====================  ===========================  =================================================
+GDS                   ``ubr.gds``                  ``build/flow/views/base/ubr.gds``
+routed layout (DEF)   ``ubr.def``                  ``build/flow/views/base/ubr.def``
+LEF abstract          ``ubr.lef``                  ``build/flow/views/base/ubr.lef``
+netlist               ``ubr.v``                    ``build/flow/views/base/ubr.v``
+netlist, supply pins  ``ubr_pg.v``                 ``build/flow/views/base/ubr_pg.v``
+Liberty, slow         ``ubr_slow_1p08V_125C.lib``  ``build/flow/views/base/ubr_slow_1p08V_125C.lib``
+Liberty, typical      ``ubr_typ_1p20V_25C.lib``    ``build/flow/views/base/ubr_typ_1p20V_25C.lib``
+Liberty, fast         ``ubr_fast_1p32V_m40C.lib``  ``build/flow/views/base/ubr_fast_1p32V_m40C.lib``
+SPEF, each corner     ``ubr_<corner>.spef``        ``build/flow/views/base/ubr_<corner>.spef``
+SDC, func and shift   ``ubr_<mode>.sdc``           ``build/flow/views/base/ubr_<mode>.sdc``
+pin order             ``ubr.pinorder``             ``build/flow/views/base/ubr.pinorder``
+====================  ===========================  =================================================
 
-The cell count and area of each run are in the run records.
+The whole set takes about 75 s on four threads, 46 s of it in extraction.
+Session logs and run times go to ``build/flow/views_logs/<revision>/``.
+
+We write the views as follows.
+
+- The LEF has the outline, the signal pins on Metal3 (west and east) and
+  Metal2 (north) with their antenna data, the VDD and VSS straps on
+  TopMetal1, and an obstruction over the whole block on every layer from
+  Metal1 to TopMetal1. TopMetal2 stays free for the chip.
+- Both netlists leave out fill, decap and antenna cells, as the flow's final
+  netlist does.
+- Each Liberty model is written in a session of its own, with only that
+  corner's cell and SRAM libraries and that corner's SPEF loaded. With
+  several corners loaded, the fast model would take the slow corner's
+  clock-to-output, which hides hold misses at the chip. The SRAMs' fast
+  views are characterized at -55 C, so the fast model uses them.
+- The models come from the func mode with the driving cells taken off. The
+  committed SDC drives every input with a sg13g2_buf_2, and OpenSTA's
+  ``write_timing_model`` counts that cell into every arc of its port (52 ps
+  on this block's clock-to-output arcs, up to 0.36 ns on its setup and hold
+  arcs). The session ignores ``set_driving_cell`` while it reads the SDC and
+  stops unless every input then has a zero slew. The committed constraint
+  files are not changed.
+- The setup and hold arcs include the block's 5% derates. The
+  clock-to-output and clock-tree arcs do not, so the chip's cell derates
+  apply to them. Clock uncertainty is left to the chip, except in the
+  minimum period.
+- The SPEFs are extracted by OpenROAD from the final DEF with the
+  platform's rules, as the flow's final report step does. The platform has
+  a single rule set, which gives the typical SPEF. The slow and fast SPEFs
+  are copies with every capacitance scaled by 1.12 and 0.88 through
+  ``C_UNIT``, resistance unchanged, the ratios that sign-off's own corner
+  SPEFs show. For the base layout of sign-off run 5 all three equal
+  sign-off's parasitics. The place-and-route tool's own extraction is not used,
+  because it leaves out the resistance of the via cuts and made the fast
+  model's clock-to-output arcs 34 to 119 ps early.
+- Each mode's SDC view sets ``::clock_tree_built`` and reads the files that
+  the revision's sign-off configuration lists, in that order. For the ECO
+  revision that is the mode's SDC followed by ``constraints/eco/ubr_eco.sdc``.
+  Copies of these files lie under ``constraints/`` with their own paths, so
+  that each finds the files it sources. The port constraints source the
+  sign-off command's helper for the mean clock arrival, so the SDC views are
+  read where that command is installed.
+
+The target ends with ``make views-check``. It fails if a view is missing or
+empty, if a session log holds an error or an SDC query that matched nothing,
+or if any of the following does not hold.
+
+- The netlists, the LEF, the Liberty models and the pin-order file have the
+  same 271 port bits with the same directions. Each signal pin lies on its
+  edge of the pin-order file and on that edge's layer.
+- Every Liberty model has ``rx_clk`` and ``hclk`` as clocks, its corner's
+  voltage and temperature, and the same arcs as the others. Each
+  clock-to-output, clock-tree and setup arc grows from fast to typical to
+  slow, read at a slew of 0.1 ns and a load of 20 fF. A setup arc counts
+  from the clock pin, so the clock's insertion delay is added back before
+  the comparison.
+- Each SPEF carries its corner's ``C_UNIT``, and all three hold the same
+  nets.
+- The SDC views read exactly the sign-off configuration's files, and every
+  sourced file is present.
+- The GDS has the single top cell ``ubr`` with its ten SRAMs.
+
+``make views-selftest`` damages copies of the views (an empty GDS, a LEF
+without a pin, the slow and fast models swapped, an error in a log, the
+typical SPEF in place of the slow one, an SDC view without its last file)
+and must see the check fail on each. It also gives the model session a
+clock input with a slew and must see it stop.
 
 Revisions
 ---------

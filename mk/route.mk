@@ -44,19 +44,176 @@ $(BUILD)/signoff_power.toml: $(RESULTS)/6_final.def scripts/power_sources.tcl
 	$(PNR) -exit -no_init scripts/power_sources.tcl > $(BUILD)/power_sources.log 2>&1 || { tail -5 $(BUILD)/power_sources.log; exit 1; }
 
 # HAND-OFF VIEWS
-# The routed database as DEF, the GDS, the final netlist, SPEF, the SDC of each mode, the pin
-# order, and the abstract (LEF and Liberty), written one corner a session.
-VIEWS := $(BUILD)/views
-.PHONY: views
-views: $(RESULTS)/6_final.gds
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.def $(VIEWS)/$(TOP).def
-	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/$(TOP).spef
-	cp constraints/*.sdc constraints/*.tcl flow/ubr.pinorder $(VIEWS)/
-	for corner in fast slow; do \
-		$(FLOW_MAKE) do-generate_abstract CORNERS=$$corner > $(BUILD)/abstract_$$corner.log 2>&1 || exit 1; \
-		cp $(RESULTS)/$(TOP).lib $(VIEWS)/$(TOP)_$$corner.lib; \
+# make views VARIANT=<revision> packs the final layout of a revision into $(BUILD)/views/<revision>.
+# It takes the flow's results as they stand and never runs the flow.
+VARIANT ?= base
+VIEWS := $(BUILD)/views/$(VARIANT)
+VIEWS_LOGS := $(BUILD)/views_logs/$(VARIANT)
+VIEWS_FROM := $(ORFS_WORK)/results/ihp-sg13g2/$(TOP)/$(VARIANT)
+VIEWS_ODB := $(abspath $(VIEWS_FROM)/6_final.odb)
+VIEWS_KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+VIEWS_SESSION = $(PNR) -exit -no_init -threads $(TOOL_THREADS)
+
+# CORNERS
+# The SRAMs have no fast view at -40 C, so the fast corner takes theirs at -55 C.
+VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+sram_corner = $(if $(filter fast_%,$(1)),fast_1p32V_m55C,$(1))
+corner_liberty = $(VIEWS_KIT)/lib/sg13g2_stdcell_$(1).lib \
+	$(foreach sram,$(SRAM_MASTERS),$(VIEWS_KIT)/lib/$(sram)_$(call sram_corner,$(1)).lib)
+
+# PARASITICS
+# The platform has a single extraction rule set (rcx_patterns.rules links to
+# IHP_rcx_patterns.rules), taken as the typical corner. The slow and fast SPEFs copy it with
+# every capacitance scaled by 1.12 and 0.88 through C_UNIT and the resistances unchanged, the
+# ratios of sign-off's corner SPEFs from the same rules (sign-off run 5: 914.8, 816.8 and
+# 718.8 pF of wire capacitance).
+# The extraction runs in OpenROAD on the final DEF, where it gives sign-off's typical SPEF
+# exactly. The place-and-route tool's own extraction leaves out the via cuts' resistance
+# (20 ohm each) and gives the clock tree's wires about a third of the delay, so its fast models
+# came out 34 to 119 ps early on the clock-to-output arcs and asked 26 to 86 ps less hold.
+VIEWS_RCX_RULES := $(VIEWS_KIT)/rcx_patterns.rules
+VIEWS_LEFS := $(VIEWS_KIT)/lef/sg13g2_tech.lef $(VIEWS_KIT)/lef/sg13g2_stdcell.lef \
+	$(foreach sram,$(SRAM_MASTERS),$(VIEWS_KIT)/lef/$(sram).lef)
+capacitance_scale_slow_1p08V_125C := 1.12
+capacitance_scale_typ_1p20V_25C := 1
+capacitance_scale_fast_1p32V_m40C := 0.88
+VIEWS_NOMINAL := typ_1p20V_25C
+VIEWS_NOMINAL_SPEF := $(VIEWS)/$(TOP)_$(VIEWS_NOMINAL).spef
+VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
+
+# MODES
+# Each mode reads the files that its sign-off configuration lists, in that order: the mode's SDC,
+# then the revision's settings. The check holds these lists to the configuration.
+VIEWS_MODES := func shift
+VIEWS_SIGNOFF := signoff/$(TOP)$(if $(filter-out base,$(VARIANT)),_$(VARIANT)).toml
+VIEWS_SETTINGS_eco := constraints/eco/$(TOP)_eco.sdc
+mode_sdc = constraints/$(TOP)_$(1).sdc $(VIEWS_SETTINGS_$(VARIANT))
+VIEWS_SDC_SOURCES := $(filter-out $(FLOW_SDC),$(CONSTRAINTS)) $(VIEWS_SETTINGS_$(VARIANT))
+VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+
+VIEWS_ABSTRACT := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v
+VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+VIEWS_READS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_LOGS)/read_$(mode).log)
+VIEWS_ALL := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).def $(VIEWS_ABSTRACT) $(VIEWS_SPEF) $(VIEWS_SDC) \
+	$(VIEWS)/$(TOP).pinorder $(VIEWS_MODELS) $(VIEWS_READS)
+
+# STAMPS
+VIEWS_STAMP_NAMES := gds def abstract spef sdc pinorder $(addprefix model_,$(VIEWS_CORNERS)) \
+	$(addprefix read_,$(VIEWS_MODES))
+VIEWS_STAMPS := $(foreach name,$(VIEWS_STAMP_NAMES),$(STAMPS)/views_$(VARIANT)_$(name).md5)
+VIEWS_SESSION_INPUTS := $(VIEWS_ODB) tools/tools.mk
+$(eval $(call stamp,views_$(VARIANT)_gds,$(VIEWS_FROM)/6_final.gds,))
+$(eval $(call stamp,views_$(VARIANT)_def,$(VIEWS_FROM)/6_final.def,))
+$(eval $(call stamp,views_$(VARIANT)_abstract,$(VIEWS_SESSION_INPUTS) scripts/views_abstract.tcl,))
+$(eval $(call stamp,views_$(VARIANT)_spef,$(VIEWS_FROM)/6_final.def $(VIEWS_LEFS) $(VIEWS_RCX_RULES) scripts/views_extract.tcl,\
+	$(foreach corner,$(VIEWS_CORNERS),$(corner) $(capacitance_scale_$(corner)))))
+$(eval $(call stamp,views_$(VARIANT)_sdc,$(VIEWS_SDC_SOURCES),$(foreach mode,$(VIEWS_MODES),$(mode) $(call mode_sdc,$(mode)))))
+$(eval $(call stamp,views_$(VARIANT)_pinorder,flow/$(TOP).pinorder,))
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call stamp,views_$(VARIANT)_model_$(corner),\
+	$(VIEWS_SESSION_INPUTS) $(call corner_liberty,$(corner)) $(VIEWS)/$(TOP)_$(corner).spef \
+	$(VIEWS_SDC) $(VIEWS_SDC_SOURCES) scripts/views_model.tcl,)))
+$(foreach mode,$(VIEWS_MODES),$(eval $(call stamp,views_$(VARIANT)_read_$(mode),\
+	$(VIEWS_SESSION_INPUTS) $(call corner_liberty,$(VIEWS_NOMINAL)) $(VIEWS_NOMINAL_SPEF) \
+	$(VIEWS_SDC) $(VIEWS_SDC_SOURCES) scripts/views_sdc.tcl,)))
+
+# The stamps of the sessions that read other views are taken once those views are written.
+$(VIEWS_STAMPS): | views-inputs
+$(filter $(STAMPS)/views_$(VARIANT)_model_% $(STAMPS)/views_$(VARIANT)_read_%,$(VIEWS_STAMPS)): | $(VIEWS_SPEF) $(VIEWS_SDC)
+
+.PHONY: views views-inputs views-check views-selftest
+views: $(VIEWS_ALL)
+	$(VIEWS_CHECK)
+
+views-inputs:
+	@for file in $(addprefix $(VIEWS_FROM)/6_final.,odb def gds) $(VIEWS_SIGNOFF) $(VIEWS_SDC_SOURCES); do \
+		test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; \
 	done
-	cp $(RESULTS)/$(TOP).lef $(VIEWS)/$(TOP).lef
+	@mkdir -p $(VIEWS) $(VIEWS_LOGS)
+
+# GDS, DEF AND PIN ORDER
+$(VIEWS)/$(TOP).gds: $(STAMPS)/views_$(VARIANT)_gds.md5
+	@start=$$(date +%s); cp $(VIEWS_FROM)/6_final.gds $@ && \
+	echo "views gds: $$(( $$(date +%s) - start )) s" | tee $(VIEWS_LOGS)/gds_time.txt
+
+$(VIEWS)/$(TOP).def: $(STAMPS)/views_$(VARIANT)_def.md5
+	@start=$$(date +%s); cp $(VIEWS_FROM)/6_final.def $@ && \
+	echo "views def: $$(( $$(date +%s) - start )) s" | tee $(VIEWS_LOGS)/def_time.txt
+
+$(VIEWS)/$(TOP).pinorder: $(STAMPS)/views_$(VARIANT)_pinorder.md5
+	cp flow/$(TOP).pinorder $@
+
+# LEF AND NETLISTS
+$(VIEWS_ABSTRACT) &: $(STAMPS)/views_$(VARIANT)_abstract.md5
+	@start=$$(date +%s); \
+	UBR_ODB=$(VIEWS_ODB) UBR_LEF=$(abspath $(VIEWS)/$(TOP).lef) UBR_NETLIST=$(abspath $(VIEWS)/$(TOP).v) \
+	UBR_POWER_NETLIST=$(abspath $(VIEWS)/$(TOP)_pg.v) $(VIEWS_SESSION) scripts/views_abstract.tcl \
+		> $(VIEWS_LOGS)/abstract.log 2>&1 || { tail -20 $(VIEWS_LOGS)/abstract.log; exit 1; }; \
+	echo "views abstract: $$(( $$(date +%s) - start )) s" | tee $(VIEWS_LOGS)/abstract_time.txt
+
+# SPEF
+$(VIEWS_SPEF) &: $(STAMPS)/views_$(VARIANT)_spef.md5
+	@start=$$(date +%s); \
+	UBR_LEFS="$(VIEWS_LEFS)" UBR_DEF=$(abspath $(VIEWS_FROM)/6_final.def) UBR_RCX_RULES=$(VIEWS_RCX_RULES) \
+	UBR_SPEF=$(abspath $(VIEWS_NOMINAL_SPEF)) openroad -exit -no_init -threads $(TOOL_THREADS) scripts/views_extract.tcl \
+		> $(VIEWS_LOGS)/extract.log 2>&1 || { tail -20 $(VIEWS_LOGS)/extract.log; exit 1; }; \
+	echo "views extraction: $$(( $$(date +%s) - start )) s" | tee $(VIEWS_LOGS)/extract_time.txt
+	@start=$$(date +%s); \
+	$(foreach corner,$(filter-out $(VIEWS_NOMINAL),$(VIEWS_CORNERS)), \
+		sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(capacitance_scale_$(corner)) PF/' $(VIEWS_NOMINAL_SPEF) \
+			> $(VIEWS)/$(TOP)_$(corner).spef && \
+		test "$$(grep -m1 '^\*C_UNIT' $(VIEWS)/$(TOP)_$(corner).spef)" = '*C_UNIT $(capacitance_scale_$(corner)) PF' || \
+			{ echo "views: no C_UNIT of 1 PF to scale in $(VIEWS_NOMINAL_SPEF)"; exit 1; };) \
+	echo "views corner SPEF: $$(( $$(date +%s) - start )) s" | tee $(VIEWS_LOGS)/spef_time.txt
+
+# SDC
+# The constraint files keep their paths below the views, so that each finds the files it sources.
+$(VIEWS_SDC) &: $(STAMPS)/views_$(VARIANT)_sdc.md5
+	rm -rf $(VIEWS)/constraints
+	cp --parents $(VIEWS_SDC_SOURCES) $(VIEWS)/
+	@$(foreach mode,$(VIEWS_MODES),{ \
+		echo '# Written by make views: mode $(mode) of revision $(VARIANT), as sign-off reads it.'; \
+		echo '# The layout has its clock tree, so port budgets count from the mean clock arrival.'; \
+		echo 'set ::clock_tree_built 1'; \
+		$(foreach file,$(call mode_sdc,$(mode)),echo 'source [file join [file dirname [info script]] $(file)]';) \
+	} > $(VIEWS)/$(TOP)_$(mode).sdc;)
+
+# TIMING MODELS
+# One session a corner, with only that corner's libraries and SPEF: with several corners
+# loaded, the fast model takes the slow corner's clock-to-output.
+$(VIEWS_MODELS): $(VIEWS)/$(TOP)_%.lib: $(STAMPS)/views_$(VARIANT)_model_%.md5
+	@start=$$(date +%s); \
+	UBR_ODB=$(VIEWS_ODB) UBR_LIBERTY="$(call corner_liberty,$*)" UBR_SPEF=$(abspath $(VIEWS)/$(TOP)_$*.spef) \
+	UBR_SDC=$(abspath $(VIEWS)/$(TOP)_func.sdc) UBR_LIBRARY=$(TOP)_$* UBR_MODEL=$(abspath $@) \
+	$(VIEWS_SESSION) scripts/views_model.tcl > $(VIEWS_LOGS)/model_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/model_$*.log; exit 1; }; \
+	echo "views model $*: $$(( $$(date +%s) - start )) s" | tee $(VIEWS_LOGS)/model_$*_time.txt
+
+# Each mode's SDC view is read on the final layout at the typical corner.
+$(VIEWS_READS): $(VIEWS_LOGS)/read_%.log: $(STAMPS)/views_$(VARIANT)_read_%.md5
+	@start=$$(date +%s); \
+	UBR_ODB=$(VIEWS_ODB) UBR_LIBERTY="$(call corner_liberty,$(VIEWS_NOMINAL))" UBR_SPEF=$(abspath $(VIEWS_NOMINAL_SPEF)) \
+	UBR_SDC=$(abspath $(VIEWS)/$(TOP)_$*.sdc) $(VIEWS_SESSION) scripts/views_sdc.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }; \
+	mv $@.tmp $@; \
+	echo "views read $*: $$(( $$(date +%s) - start )) s" | tee $(VIEWS_LOGS)/read_$*_time.txt
+
+# CHECKS
+VIEWS_CHECK = python3 scripts/views_check.py --views $(VIEWS) --logs $(VIEWS_LOGS) --top $(TOP) \
+	--pinorder flow/$(TOP).pinorder --signoff $(VIEWS_SIGNOFF) --modes $(VIEWS_MODES) --warnings '$(PNR_UNMATCHED)' \
+	--corners $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(capacitance_scale_$(corner)))
+
+views-check:
+	$(VIEWS_CHECK)
+
+# The checks must fail on damaged copies of the views, and the model session on an input
+# that keeps a driven edge.
+VIEWS_SELFTEST := $(BUILD)/views_selftest/$(VARIANT)
+views-selftest: $(VIEWS_ALL)
+	$(VIEWS_CHECK) --self-test $(VIEWS_SELFTEST)
+	echo 'set_input_transition 0.1 [get_ports hclk]' > $(VIEWS_SELFTEST)/driven_clock.sdc
+	@if UBR_ODB=$(VIEWS_ODB) UBR_LIBERTY="$(call corner_liberty,$(VIEWS_NOMINAL))" UBR_SPEF=$(abspath $(VIEWS_NOMINAL_SPEF)) \
+		UBR_SDC="$(abspath $(VIEWS)/$(TOP)_func.sdc $(VIEWS_SELFTEST)/driven_clock.sdc)" UBR_LIBRARY=selftest \
+		UBR_MODEL=$(abspath $(VIEWS_SELFTEST)/driven_clock.lib) $(VIEWS_SESSION) scripts/views_model.tcl \
+		> $(VIEWS_SELFTEST)/driven_clock.log 2>&1; then \
+		echo "self-test FAILED: the model session took a driven clock input"; exit 1; \
+	fi
+	@grep "driver is still counted" $(VIEWS_SELFTEST)/driven_clock.log
+	@echo "self-test passed: the model session refused a driven clock input"
