@@ -130,5 +130,6 @@ clean-flow:
 	rm -rf $(BUILD)
 
 include mk/route.mk
+include mk/eco.mk
 include mk/checks.mk
 include mk/ci.mk
