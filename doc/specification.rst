@@ -343,8 +343,14 @@ row, so a read request in cycle ``t`` returns data in cycle ``t + 3``.
 
 Every macro's output goes straight into a flop row at its pins, because the
 read takes 6.4 to 6.6 ns at the slow corner. A_DLY is tied to 1 and the BIST
-inputs are tied off. The SRAM clock pins are clocked 0.3 to 0.5 ns ahead of
-their bank's registers.
+inputs are tied off. Each SRAM clock pin joins the clock tree two buffer
+levels above the leaf net of the registers that take its read data, through
+a buffer of its own, so that the SRAM is clocked ahead of those registers and
+the read gains that time. At the slow corner the lead is 0.005 to 0.24 ns
+(sign-off run 5), and the read paths meet setup with it. The project's clock
+lead check holds every SRAM to between 0 and 0.5 ns ahead of its registers,
+so that no read loses time and hold into the SRAM's inputs stays within what
+the repair was sized for.
 
 Latency and throughput
 ----------------------
@@ -532,8 +538,8 @@ RTL freeze
 The RTL is frozen at commit a03104c, the last change that a sign-off run
 asked for (the test-mode gate on the rx reset-state synchronizer). The
 layout built from it has a core of 2776.32 x 1735.02 um and a die of
-2781.12 x 1742.58 um, with the placed cells at 56.7% of the core less the
-macros. A later RTL change needs a reason from a report, a review or a
+2781.12 x 1742.58 um, with the routed cells at 56.45% of the core less the
+macros (sign-off run 5). A later RTL change needs a reason from a report, a review or a
 failing test.
 
 Test

@@ -2,8 +2,8 @@ set block [ord::get_db_block]
 
 # SRAM CLOCK LEAD
 # Each SRAM clock pin joins the tree UBR_SRAM_CLOCK_LEVELS buffer levels above the leaf net
-# of the registers that take its read data, so that it is clocked about 0.3 to 0.5 ns ahead
-# of them and the read path gains that time. Hold into its inputs is repaired below.
+# of the registers that take its read data, so that it is clocked ahead of them and the read
+# path gains that time. Hold into its inputs is repaired below.
 proc tree_driver_input {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] eq "OUTPUT"} {

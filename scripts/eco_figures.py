@@ -17,6 +17,7 @@ def fail(message):
 def read_sizes(lefs):
     sizes = {}
     kinds = {}
+    dimensions = {}
     for path in lefs:
         macro = None
         for line in open(path):
@@ -26,10 +27,55 @@ def read_sizes(lefs):
             elif macro and words[:1] == ["CLASS"]:
                 kinds[macro] = words[1]
             elif macro and words[:1] == ["SIZE"] and len(words) >= 4 and words[2] == "BY":
-                sizes[macro] = float(words[1]) * float(words[3].rstrip(";"))
+                dimensions[macro] = (float(words[1]), float(words[3].rstrip(";")))
+                sizes[macro] = dimensions[macro][0] * dimensions[macro][1]
     if not sizes:
         fail(f"no cell sizes in {' '.join(lefs)}")
-    return sizes, kinds
+    return sizes, kinds, dimensions
+
+
+def read_units(path):
+    for line in open(path):
+        match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+        if match:
+            return int(match.group(1))
+    fail(f"{path}: no UNITS DISTANCE MICRONS")
+
+
+# FLOORPLAN REGIONS
+# Each stack's first and second bank pair face across a channel; the canyon lies between the
+# stacks below their top, and the north band above it. The rest is the stacks' edge.
+def floorplan_regions(components, kinds, dimensions, units, halo):
+    boxes = []
+    for name, (master, place) in components.items():
+        if kinds.get(master) == "BLOCK":
+            x, y = int(place[0]) / units, int(place[1]) / units
+            width, height = dimensions[master]
+            boxes.append((x, y, x + width, y + height))
+    if len(boxes) != 10:
+        fail(f"{len(boxes)} macros found, not 10")
+    middle = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2
+    regions = []
+    reach = {}
+    for side, letter in (("west", "W"), ("east", "E")):
+        stack = sorted((box for box in boxes if ((box[0] + box[2]) / 2 < middle) == (side == "west")), key=lambda box: box[1])
+        if len(stack) != 5:
+            fail(f"the {side} stack holds {len(stack)} macros, not 5")
+        x1 = min(box[0] for box in stack) - halo
+        x2 = max(box[2] for box in stack) + halo
+        reach[side] = (x1, x2)
+        for pair in (0, 1):
+            regions.append((f"channel {letter}{pair}", x1, stack[2 * pair][3], x2, stack[2 * pair + 1][1]))
+    top = max(box[3] for box in boxes)
+    regions.append(("canyon", reach["west"][1], float("-inf"), reach["east"][0], top))
+    regions.append(("north band", float("-inf"), top, float("inf"), float("inf")))
+
+    def region(x, y):
+        for name, x1, y1, x2, y2 in regions:
+            if x1 <= x < x2 and y1 <= y < y2:
+                return name
+        return "stack edge"
+    return region
 
 
 def read_components(path):
@@ -68,9 +114,10 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--max-hold-pct", type=float, default=10.0)
     parser.add_argument("--max-moved-pct", type=float, default=2.0)
+    parser.add_argument("--halo", type=float, default=10.0, help="the macros' halo in um")
     args = parser.parse_args()
 
-    sizes, kinds = read_sizes(args.lef)
+    sizes, kinds, dimensions = read_sizes(args.lef)
     base = read_components(args.base)
     eco = read_components(args.eco)
     missing = sorted({master for master, _ in list(base.values()) + list(eco.values()) if master not in sizes})
@@ -82,6 +129,7 @@ def main():
              if kinds.get(master) != "BLOCK" and not PHYSICAL_MASTER.match(master)}
     cell_area = sum(sizes[master] for master in cells.values())
     hold = [name for name, master in cells.items() if HOLD_NAME.match(name) or DELAY_MASTER.match(master)]
+    hold_names = set(hold)
     hold_area = sum(sizes[cells[name]] for name in hold)
     hold_pct = 100.0 * hold_area / cell_area
 
@@ -94,11 +142,23 @@ def main():
     added = [name for name in cells if name not in base]
     resized = [name for name in cells if name in base and base[name][0] != cells[name]]
 
+    # WHERE THE CHANGES LANDED
+    units = read_units(args.eco)
+    region = floorplan_regions(eco, kinds, dimensions, units, args.halo)
+    landed = {}
+    for name in added + resized:
+        x, y = (int(value) / units for value in eco[name][1][:2])
+        kind = "hold cell" if name in hold_names else "other"
+        key = (region(x, y), "added" if name in added else "resized", kind)
+        landed[key] = landed.get(key, 0) + 1
+
     print(f"cell area {cell_area:.1f} um2 in {len(cells)} cells")
     print(f"hold cells {len(hold)}, {hold_area:.1f} um2, {hold_pct:.2f}% of the cell area (at most {args.max_hold_pct}%)")
     print(f"cells added {len(added)}, resized {len(resized)}")
     print(f"start cells moved or removed {len(moved)} of {len(placed)}, {moved_pct:.3f}% (at most {args.max_moved_pct}%)")
     print(f"macros moved {len(macros_moved)}")
+    for (place, change, kind), count in sorted(landed.items()):
+        print(f"landed {place}: {count} {kind}s {change}")
     failures = []
     if hold_pct >= args.max_hold_pct:
         failures.append(f"hold cells take {hold_pct:.2f}% of the cell area")
