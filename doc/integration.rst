@@ -55,8 +55,28 @@ further exception is needed inside the block.
 The port budgets below count from the mean arrival of the clock at the
 block's registers, not at its clock pin. The chip's clock tree therefore has
 to reach each clock pin early by the block's insertion delay, so that the
-neighbours' registers and the block's see the same mean edge. The run
-records give the insertion delay of each clock.
+neighbours' registers and the block's see the same mean edge. The insertion
+delays of the routed block, from the clock pin to the registers' and the
+SRAMs' clock pins in functional mode, are below (ns, propagated with the
+sign-off parasitics, half-way between the early and late arrival, from
+sign-off run 5; the ECO revision has the same tree).
+
+==========  =======  =====================  =====================  =====
+clock       corner   registers              SRAM clock pins        skew
+                     min / mean / max       min / mean / max
+==========  =======  =====================  =====================  =====
+``rx_clk``  slow     2.909 / 3.016 / 3.386  2.753 / 2.992 / 3.119  0.477
+``rx_clk``  typical  1.821 / 1.902 / 2.103  1.726 / 1.863 / 1.938  0.282
+``rx_clk``  fast     1.234 / 1.291 / 1.394  1.171 / 1.247 / 1.287  0.161
+``hclk``    slow     0.684 / 0.693 / 0.703  none                   0.019
+``hclk``    typical  0.449 / 0.457 / 0.467  none                   0.018
+``hclk``    fast     0.319 / 0.328 / 0.338  none                   0.019
+==========  =======  =====================  =====================  =====
+
+The skew column is the spread of the registers' arrivals. The rx_clk tree
+has 11,565 register sinks and the ten SRAM clock pins, the hclk tree 468
+register sinks. ``make timing-lists`` writes these figures for a sign-off run
+(``clock_summary.tsv``).
 
 Each clock must run while its reset is released, because the release passes
 through a synchronizer clocked by it.
@@ -180,8 +200,24 @@ that meet these straps. The chip's TopMetal2 straps cross the block's
 straps and feed the grid through vias where equal nets cross. The block's
 drop is measured with the chip's straps running east to west, one for each
 net every 100 um, VDD 25 um above the block's origin and VSS 50 um above VDD
-(Ponokai-UBR specification, Floorplan and clocking). A chip grid that is
-sparser than that must be checked again against the block's limit.
+(Ponokai-UBR specification, Floorplan and clocking), and one feed point at
+each crossing of equal nets. These are requirements on the chip's grid:
+
+- TopMetal2 straps over the block run east to west, at most 100 um apart for
+  each net, with VDD and VSS alternating.
+- Each strap is at least 4 um wide, the width of the block's TopMetal1
+  straps, so that every crossing holds a full 4 x 4 um TopVia2 array.
+- Straps wider than 5 um keep 5 um from each other where they run side by
+  side for more than 50 um (the kit's rule TM2.bR).
+
+A chip grid that is sparser than that must be checked again against the
+block's limit.
+
+The block draws nothing on TopMetal2, so the whole of that layer over the
+block belongs to the chip, for the straps above and for its own signals. No
+pin lies on the south edge, and no signal leaves the block there, so the
+chip may abut another block or route along that edge. Below TopMetal2 the
+whole block is obstructed in the LEF.
 
 The static IR drop limit is 3% for each rail at the block level. In a
 hierarchy the drop limit is shared between the levels because their drops
@@ -293,6 +329,22 @@ hold margin given under Port timing. It has the same outline, pins, macros,
 clock tree, supply grid, flops and logic function as the base, so the chip
 can take either without changing its floorplan, its connections or its grid.
 Chip timing has to be run again with the views of the revision that is used.
+
+======================  ===========================  ====================================================
+item                    base                         ECO
+======================  ===========================  ====================================================
+hold uncertainty        40 ps                        60 ps
+transition limit        1.2 ns                       0.8 ns
+sign-off configuration  ``signoff/ubr.toml``         ``signoff/ubr_eco.toml``
+SDC of each mode        the mode's SDC               the mode's SDC, then ``constraints/eco/ubr_eco.sdc``
+layout                  ``make gds``                 ``make eco-gds``
+views                   ``make views VARIANT=base``  ``make views VARIANT=eco``
+cells                   as built from the RTL        the base's, with hold cells added and a few resized
+======================  ===========================  ====================================================
+
+The LEF, the pin order, the supply pins and the clock insertion delays are
+the same for both, and the Liberty models differ only in the arcs of the
+paths that the ECO padded.
 
 Software
 --------

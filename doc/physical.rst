@@ -204,3 +204,36 @@ clocks, ends on a synchronizer's first stage or on a flop without reset, or diff
 more than 10%, a scan flop outside the chains, a scan enable not reached through a tree
 of fan-out 8 or less, and a signal layer outside Metal1 to Metal5 or any shape on
 TopMetal2.
+
+ECO revision
+------------
+
+The outdoor stepping adds 20 ps of hold uncertainty (60 ps in all) and tightens the
+transition limit to 0.8 ns. Outline, pins, macros, clock tree, grid, flops and logic stay
+as in the base, so the ECO is one scripted round on a copy of the base's routed database
+(``make eco``, ``flow/eco.tcl``) in a flow variant of its own:
+
+- The routed wires are extracted with the technology LEF's via resistances, and both
+  corners are timed on that one extraction with the base SDC and the ECO's settings.
+- Transitions are repaired first, then hold, with the clock tree's nets and drivers kept
+  out of repair. Setup is read after each step.
+- Only the added and resized cells are legalized. Every other cell is locked where it
+  stands, so the base's placement moves only where a resized cell no longer fits.
+- Only the nets that gained or lost a pin or reach a changed cell lose their wires and
+  are routed again, then antennas are checked and repaired, and the rows are filled.
+- The flow's final report and GDS then run in the variant's folder.
+
+The round reads typical wire values for every corner. Sign-off scales the capacitance by
+1.12 at the slow corner and 0.88 at the fast one, so the margins are derived from the
+differences between the round and sign-off on the base layout of sign-off run 5:
+
+====================================  ==============  =============  =============
+figure                                round           sign-off       margin chosen
+====================================  ==============  =============  =============
+worst hold slack, fast corner, 60 ps  +24.4 ps        -0.5 ps        30 ps
+nets over the limit, slow corner      1 over 0.76 ns  2 over 0.8 ns  15% (0.68 ns)
+====================================  ==============  =============  =============
+
+With a 5% transition margin the first trial repaired the net at 0.884 ns and left the
+other at 0.824 ns at sign-off, which the round had read under 0.76 ns. Hold repair pads every end that the round reads under
+90 ps, which costs about 700 hold cells, against a budget of under 10% of the cell area.
