@@ -13,5 +13,5 @@ route-4,dbdc701,GDS,-3.98 at placement; +0.55 after the tree,,+0.10 (after the t
 signoff-4,dbdc701,whole sign-off,+0.305,0,+0.058 (fast),,0,1952599,"28 checks pass; electrical 2 pins at 1.326 and 1.21 ns on one net round the west stack"
 route-5,570225c,GDS,+0.256 at placement; +0.72 after the tree,0,+0.10 (after the tree),5 (after placement),0,,"planned 80 um channels with screens"
 signoff-5,570225c,whole sign-off,+0.347,0,+0.019 (fast),5 (after placement),0,1935959,"all 28 judged checks pass; only size open"
-eco-trial-1,working tree before 9bf9f4c,ECO round on route-5 and sign-off --only slack electrical frozen,+0.347,0,+0.061 (fast at 60 ps),no new marker,0,1939000,"5% slew margin with the platform's via values: one net at 0.824 ns against 0.8"
+eco-trial-1,working tree before 9bf9f4c,ECO round on route-5 and sign-off --only slack electrical frozen,+0.347,0,+0.061 (fast at 60 ps),no new marker,0,,"5% slew margin with the platform's via values: one net at 0.824 ns against 0.8"
 eco-1,9bf9f4c,whole sign-off of the ECO on route-5,+0.347,0,+0.061 (fast at 60 ps),no new marker,0,1940938,"SIGNOFF PASS; 685 cells added, 52 resized, 1 moved; hold cells 1.15% of the cell area"
