@@ -239,3 +239,54 @@ Status after the first full pass
 - The slope's precision, the offset's sign and the tracker seed are held to
   the model bit for bit by the ``phase`` run; the interface requirement on
   the stall between the probes is in the integration notes.
+
+Review of the landed design
+---------------------------
+
+The design that passed sign-off run 5 was read again before the base was
+closed and the ECO was scripted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - The retimed list names the whole slope unit (2,072 registers), so a
+       later difference in any of them rests on random runs
+     - serious
+     - the list names the 22 register groups that the rtl check found
+       different, with the unreachable CORDIC state that synthesis used
+     - rtl and equiv on run 5's layout, and release-1.0
+   * - The ECO's 20 ps of extra hold could land buffers in the 80 um
+       channels, where each costs setup
+     - serious
+     - the hold and transition lists by kind and region planned the ECO;
+       the two ends under 25 ps lie in the north band, and the ECO put 40
+       of its 685 cells in the channels
+     - ``make timing-lists`` on run 5; ECO record, eco-1
+   * - The ECO's 0.8 ns limit was not sized
+     - minor
+     - two canyon nets lie between 0.8 and 1.2 ns; the ECO buffers them
+       with a 15% margin over the round's typical extraction
+     - ECO record, eco-1
+   * - The chip cannot build its clock tree or grid from the notes: no
+       insertion delays, no TopMetal2 strap width
+     - serious
+     - insertion delays per clock and corner, and the strap pitch, width
+       and spacing, stated in the integration notes
+     - ``make timing-lists`` (clock summary), release-1.0
+   * - The update latency of 279 against 280 may not be the worst case
+     - serious
+     - the workload takes the figure over back-to-back bursts, AHB traffic
+       on the node during its pass, invalidated tables and source and sink
+       stalls, and fails if a condition is never met
+     - ``workload``: 279 in all 37 bursts
+   * - The specification states an SRAM clock lead of 0.3 to 0.5 ns that
+       the tree does not build (0.005 to 0.24 ns)
+     - minor
+     - the specification states the tree's lead, and the read paths meet
+       setup with it
+     - ``make clock-lead-check``

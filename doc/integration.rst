@@ -58,8 +58,9 @@ to reach each clock pin early by the block's insertion delay, so that the
 neighbours' registers and the block's see the same mean edge. The insertion
 delays of the routed block, from the clock pin to the registers' and the
 SRAMs' clock pins in functional mode, are below (ns, propagated with the
-sign-off parasitics, half-way between the early and late arrival, from
-sign-off run 5; the ECO revision has the same tree).
+sign-off parasitics, half-way between the early and late arrival, from the
+base of run release-1.0). The ECO revision has the same tree, and its figures
+lie within 3 ps of these.
 
 ==========  =======  =====================  =====================  =====
 clock       corner   registers              SRAM clock pins        skew
