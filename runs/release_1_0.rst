@@ -82,5 +82,5 @@ run once outside the release, with the sign-off command's drc check and
 ``extra_rules = true`` in a scratch copy of the configuration, on run 5's
 base GDS and on eco-1's ECO GDS, which are the release's layouts. The base
 took 2 hours 6 minutes on one core and passed: 862 rules, against 590
-without the extra sets, and no marker. The ECO's run is recorded in the
-README at landing.
+without the extra sets, and no marker. The ECO took 2 hours 27 minutes and
+passed in the same way, with no marker.

@@ -17,3 +17,4 @@ eco-trial-1,working tree before 9bf9f4c,ECO round on route-5 and sign-off --only
 eco-1,9bf9f4c,whole sign-off of the ECO on route-5,+0.347,0,+0.061 (fast at 60 ps),no new marker,0,1940938,"SIGNOFF PASS; 685 cells added, 52 resized, 1 moved; hold cells 1.15% of the cell area"
 release-1.0,f6f4815,make -k signoff --release from an empty clone: both revisions,+0.347 (both),0,+0.019 (base fast at 40 ps); +0.061 (ECO fast at 60 ps),5 (after placement),0,1935959 / 1940938,"SIGNOFF PASS ubr and ubr_eco under the release bars; own checks and views pass; 57 minutes"
 drc-extra-base,570225c,kit's extra DRC rules on the base GDS (identical to release-1.0),,,,,0,,"862 rules in 2 h 6 min on one core, no marker"
+drc-extra-eco,9bf9f4c,kit's extra DRC rules on the ECO GDS (identical to release-1.0),,,,,0,,"862 rules in 2 h 27 min on one core, no marker"

@@ -79,9 +79,9 @@ Open, and listed rather than hidden:
 - The specification's update budget adds up to 278 cycles, one fewer than
   the 279 that every burst measures.
 - The kit's extra DRC rule sets are left out of sign-off for a block over
-  10,000 cells. Run once outside sign-off on the release GDS, the base
-  passed them (862 rules, no marker, 2 hours on one core); the ECO's run
-  was still going at landing (release record).
+  10,000 cells. Run once outside sign-off on each revision's release GDS,
+  both passed them (862 rules, no marker, about 2 hours each on one core;
+  release record).
 - The SDC views source the sign-off command's helper for the mean clock
   arrival, so they read only where that command is installed
   (Ponokai-UBR integration, Hand-off views).
