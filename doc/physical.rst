@@ -114,8 +114,10 @@ a VDD and a VSS stripe every 15 um) that cross the macro's upright Metal4 supply
 and nothing on TopMetal2. The pitch of 15 um puts at least two VDD stripes over the
 38.8 um of ``VDD!`` pins at each macro's pin edge.
 
-The static drop is held to 3% of 1.2 V (36 mV) on each rail. The power is estimated
-from the plan's 64,000 cells at 117.5 MHz and the typical corner:
+The static drop is held to 3% of 1.2 V (36 mV) on each rail. This is the block's share of
+the chip's limit. The chip's grid drops too on its way down to our straps, and because the
+two drops add, the chip keeps the rest of its limit for its own grid. The power is
+estimated from the plan's 64,000 cells at 117.5 MHz and the typical corner:
 
 =============================================================  ============
 part                                                           power
@@ -133,11 +135,14 @@ twice the core average, because the cells and SRAMs leave parts of the core idle
 first sign-off read 102 mW on its workload.
 
 The chip feeds the block where its TopMetal2 straps cross our TopMetal1 straps. We take
-a chip strap pitch of 150 um for each net. Each path from a feed to a cell then drops:
+the chip's straps at the pitch that the integration notes require, 100 um for each net,
+which is also the pitch of the feed points that the sign-off reads. Each path from a feed
+to a cell then drops:
 
-- along a TopMetal1 strap (0.021 ohm/sq) between feeds 150 um apart, fed at both ends,
-  for a strap that collects the current of a 100 um wide stripe of the core:
-  ``J P R_s / w * L^2 / 8`` = 5e-8 x 100 x 0.021 / 4 x 150^2 / 8 = 0.07 mV,
+- along a TopMetal1 strap (0.021 ohm/sq, 4 um) between feeds 100 um apart, fed at both
+  ends, for a strap that collects the current of a 100 um wide stripe of the core. The
+  section draws 5e-8 x 100 x 100 = 0.5 mA through 0.021 x 100 / 4 = 0.53 ohm, and its
+  middle drops ``I R / 8`` = 0.5 mA x 0.53 ohm / 8 = 0.03 mV,
 - along a Metal1 rail (0.135 ohm/sq, 0.44 um) between straps of its net 100 um apart,
   for one row of current: 5e-8 x 3.78 x 0.307 x 100^2 / 8 = 0.07 mV,
 - through the via stack from Metal1 to TopMetal1 (about 2 ohm with the cuts that the
@@ -145,11 +150,13 @@ a chip strap pitch of 150 um for each net. Each path from a feed to a cell then 
 - inside an SRAM, along a Metal5 stripe (0.064 ohm/um) fed every 100 um, for 0.7 mA a
   stripe: 0.07 mV.
 
-The sum stays far below 1% of the supply at any strap pitch that routing allows, so the
-straps are set by current density and by the chip's vias instead: 4 um wide on a pitch of
-100 um for each net. A strap then carries at most 4.5 mA against TopMetal1's 60 mA
-(15 mA/um), and each of the about 320 feeds of a net carries under 0.4 mA. The first
-sign-off, fed at the chip's strap crossings, read a drop of 0.10%.
+Even all four added come to 0.21 mV, under 1% of the block's share, so the straps are set
+by current density and by the chip's vias instead: 4 um wide on a pitch of 100 um for each
+net. A strap then carries at most 4.5 mA against TopMetal1's 60 mA (15 mA/um). A net has
+about 500 feeds (504 for VDD, 476 for VSS), which carry 0.25 mA each on average and 0.5 mA
+where the current is twice the average. The release 1.0 sign-off, fed at these crossings,
+read 0.66 mV (0.055%) on VDD at a leaf buffer of the rx_clk tree, three times the estimate
+and still under 2% of the share.
 
 TopMetal2 rule: lines wider than 5 um that run side by side for more than 50 um need 5 um
 between them. The block draws nothing on TopMetal2, so the rule binds only the chip's

@@ -370,25 +370,38 @@ holds once the sink has taken the previous burst's payload. A sink that still
 holds the buffer full stalls the input as the interface notes describe
 (Ponokai-UBR interface, Streams).
 
-The budget at ``LANES = 2``:
+The budget at ``LANES = 2`` counts each cycle once, from the handshake of probe B's
+last beat in cycle 0. The last column gives the cycle in which each step ends.
 
-==================================================================  ======
-step                                                                cycles
-==================================================================  ======
-handshake to ``bt`` (1), ``HA`` read and average (4)                     5
-ramp rotator (8) and the last ``S`` accumulation (2)                    10
-vectoring CORDIC at 3 iterations a cycle, less the early start           7
-update pass, one word a cycle                                          240
-update pipe depth, read request to write request                        14
-last write request to the first payload handshake                        2
-total, against 280                                                     278
-==================================================================  ======
+====================================================================  ======  =====
+step                                                                  cycles  cycle
+====================================================================  ======  =====
+``bt`` of the last probe-B beat in ``u_ingress``                           1      1
+``HA`` read (3) and average (1) in ``u_probe``, ``LAT_PROBE_B``            4      5
+ramp rotator in ``u_slope`` to ``hp``, ``LAT_SLOPE_ROT``                   8     13
+last ``S`` product and sum in ``u_coef`` to ``ss_valid``                   2     15
+CORDIC for ``S`` (10), ``post_valid`` (1), less ``CS_LEAD`` (4)            7     22
+``upd_start``, registered in ``u_ctl`` from ``post_early``                 1     23
+update pass, 240 read requests from the cycle after ``upd_start``        240    263
+update pipe, ``UPD_DEPTH``, to the last write and ``upd_done``            14    277
+``resume``, registered in ``u_ctl`` from ``upd_done``                      1    278
+``s_axis_tready`` high in ``u_ingress``, the first payload handshake       1    279
+total, against 280                                                       279
+====================================================================  ======  =====
 
-The update's first reads are issued ``CS_LEAD`` (4) cycles before the
-CORDIC's last output, because the phase-frame rotation is the pipe's first
-stage after the reads. The workload run measures 279 cycles in every burst,
-one more than the table, whose steps leave that cycle unaccounted. A change
-anywhere on the update path must measure the figure again.
+``ss_valid`` issues ``S`` to the vectoring CORDIC in its own cycle, and ``post_early``
+comes ``CS_LEAD`` cycles before ``post_valid``. ``R`` is not on the path, because
+``ps_valid`` issues it in cycle 7, eight cycles ahead of ``S``. The sequencer starts the
+pass from ``post_early``, so the first read request comes two cycles before ``cos_g`` and
+``sin_g`` are valid, and the phase-frame products that use them run five cycles after the
+read request.
+
+The workload run measures 279 cycles in every burst. The bench takes cycle 0 from the
+handshake of probe B's last beat on ``s_axis`` and ends the count at the first later cycle
+with ``s_axis_tready`` high, which is the first payload beat's handshake when the beat is
+offered at once. The rows of ``u_probe`` and ``u_slope`` (the average, the rotator and the
+CORDIC) move with those units' timing, as does the path if ``ps_valid`` comes as late as
+``ss_valid``. A change to either unit must measure the figure again.
 
 No step of the budget depends on the traffic. Window accesses take only the
 bank cycles that the probe-B reads and the pass leave free, and every write

@@ -36,7 +36,7 @@ xcheck-selftest: $(CHECK_NETLIST)
 # Read from a sign-off run folder. Each session loads exactly one corner, because several
 # corners in one session mix corner delays in some views.
 .PHONY: timing-lists timing-lists-selftest clock-lead-check clock-lead-check-selftest \
-	utilization-check utilization-check-selftest
+	utilization-check utilization-check-selftest utilization-check-eco
 SIGNOFF_DIR ?= build/signoff/$(TOP)
 REPORT_DIR ?= build/reports/$(notdir $(SIGNOFF_DIR))
 EXTRA_SDC ?=
@@ -45,7 +45,7 @@ TRANSITION_LOW ?= 0.8
 TRANSITION_HIGH ?= 1.2
 SRAM_LEAD_MIN := 0.0
 SRAM_LEAD_MAX := 0.5
-UTILIZATION_TOLERANCE := 0.03
+UTILIZATION_TOLERANCE := 0.01
 REPORT_JOBS := 4
 SESSION_TIMEOUT := 900
 REPORT_MODES := func shift
@@ -115,19 +115,25 @@ clock-lead-check-selftest:
 	$(LEAD_CHECK) --self-test
 
 # UTILIZATION
-$(REPORT_DIR)/utilization.tsv: $(SIGNOFF_DIR)/layout/final.odb scripts/utilization.tcl
-	@mkdir -p $(@D)
-	UBR_ODB=$(abspath $<) UBR_UTILIZATION_TSV=$(abspath $@).tmp \
-	timeout 300 openroad -exit -no_init -threads 1 scripts/utilization.tcl > $(REPORT_DIR)/utilization.log 2>&1 \
-		|| { tail -20 $(REPORT_DIR)/utilization.log; exit 1; }
-	@mv $@.tmp $@
-	@grep "^utilization" $(REPORT_DIR)/utilization.log
+# Report checks read the sign-off's export of the layout. The ECO's own checks run before its
+# sign-off, so they read its routed DEF.
+UTILIZATION_LAYOUT ?= $(SIGNOFF_DIR)/layout/final.odb
+UTILIZATION_ECO_LAYOUT ?= $(ECO_RESULTS)/6_final.def
+UTILIZATION_DIR ?= $(REPORT_DIR)
+UTILIZATION_LINES := ^(areas|PASS|FAIL|self-test|utilization self-test)
+utilization_run = mkdir -p $(UTILIZATION_DIR) && \
+	UBR_LAYOUT=$(abspath $(UTILIZATION_LAYOUT)) UBR_UTILIZATION='$(call flow_setting,UBR_UTILIZATION)' \
+	UBR_UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) $(2) \
+	timeout 600 openroad -exit -no_init -threads 1 scripts/utilization.tcl > $(UTILIZATION_DIR)/$(1).log 2>&1 \
+		|| { grep -E "$(UTILIZATION_LINES)" $(UTILIZATION_DIR)/$(1).log; tail -5 $(UTILIZATION_DIR)/$(1).log; exit 1; }; \
+	grep -E "$(UTILIZATION_LINES)" $(UTILIZATION_DIR)/$(1).log
 
-UTILIZATION_CHECK = $(REPORTS_PY) utilization --target '$(call flow_setting,UBR_UTILIZATION)' \
-	--tolerance $(UTILIZATION_TOLERANCE) $(REPORT_DIR)/utilization.tsv
+utilization-check: $(UTILIZATION_LAYOUT)
+	@$(call utilization_run,utilization)
 
-utilization-check: $(REPORT_DIR)/utilization.tsv
-	$(UTILIZATION_CHECK)
+utilization-check-selftest: $(UTILIZATION_LAYOUT)
+	@$(call utilization_run,utilization_selftest,UBR_UTILIZATION_SELF_TEST=1)
 
-utilization-check-selftest: $(REPORT_DIR)/utilization.tsv
-	$(UTILIZATION_CHECK) --self-test
+utilization-check-eco: $(UTILIZATION_ECO_LAYOUT)
+	@$(MAKE) --no-print-directory utilization-check utilization-check-selftest \
+		UTILIZATION_LAYOUT=$< UTILIZATION_DIR=$(ECO_CHECK_DIR)

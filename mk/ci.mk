@@ -35,7 +35,7 @@ signoff-eco: eco-gds eco-limits own-checks-eco
 own-checks: check-floorplan scan-check scan-check-selftest xcheck xcheck-selftest
 
 # The ECO adds and resizes cells only, so its netlist gets the same scan and reset runs.
-own-checks-eco: eco-figures eco-figures-selftest
+own-checks-eco: eco-figures eco-figures-selftest utilization-check-eco
 	$(SUBMAKE) scan-check xcheck CHECK_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_DIR=$(BUILD)/checks/eco
 
 report-checks: timing-lists timing-lists-selftest clock-lead-check clock-lead-check-selftest \
