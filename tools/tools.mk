@@ -6,7 +6,7 @@ TOOL_THREADS := 8
 
 # SYNTHESIS
 # Scan flops come in after the floorplan and delay cells only from hold repair.
-SYNTH_PROFILE ?= area
+SYNTH_EFFORT ?= high
 SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate*
 SYNTH_TOOL_FILES := tools/synth.tcl tools/tools.mk
 
@@ -15,7 +15,7 @@ run_synthesis = rm -rf $(2) && mkdir -p $(3) && \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	SYNTH_MACROS="$(SRAM_MASTERS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(TOOL_THREADS) \
 	SYNTH_TOP=$(TOP) SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(abspath $(FUNC_SDC)) \
-	SYNTH_PROFILE=$(SYNTH_PROFILE) SYNTH_STAGES=$(abspath $(2)) SYNTH_REPORT_DIR=$(abspath $(3)) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_STAGES=$(abspath $(2)) SYNTH_REPORT_DIR=$(abspath $(3)) \
 	SYNTH_NETLIST=$(abspath $(1)).tmp \
 	$(SYNTHESIS) tools/synth.tcl > $(4) 2>&1 && mv $(1).tmp $(1) || { tail -20 $(4); exit 1; }
 
