@@ -43,7 +43,7 @@ FLOORPLAN_INPUTS := flow/config.mk flow/ubr.pinorder flow/outline.tcl flow/pins.
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/check_place.tcl $(CONSTRAINTS)
 GRT_INPUTS := flow/config.mk flow/global_route.tcl flow/fastroute.tcl
 
-$(eval $(call stamp,synth,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_TOOL_FILES),$(SYNTH_PROFILE) $(RTL_FILES)))
+$(eval $(call stamp,synth,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_TOOL_FILES),$(SYNTH_EFFORT) $(RTL_FILES)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS) tools/tools.mk,))
 $(eval $(call stamp,place,$(PLACE_INPUTS) tools/tools.mk,))
 $(eval $(call stamp,grt,$(GRT_INPUTS) tools/tools.mk,))
@@ -132,4 +132,5 @@ clean-flow:
 include mk/route.mk
 include mk/eco.mk
 include mk/checks.mk
+include mk/area.mk
 include mk/ci.mk
