@@ -13,6 +13,7 @@
     "rtl/ubr_coef_pipe.sv",
     "rtl/ubr_cordic_rot.sv",
     "rtl/ubr_cordic_vec.sv",
+    "rtl/ubr_cordic_vec_iter.sv",
     "rtl/ubr_ctl.sv",
     "rtl/ubr_egress.sv",
     "rtl/ubr_ingress.sv",

@@ -261,6 +261,18 @@ vectoring CORDIC, and 0 when both parts of ``E(n)`` are 0. An estimate from symb
 applies from symbol ``n + 2``, so the tracker never holds the stream between
 symbols.
 
+The tracker has a vectoring CORDIC of its own for ``err(n)``. It runs the 18
+iterations one a cycle, after a cycle for the shift and one for the sign
+fold, with the normalization, working widths and table of the CORDIC section
+below, so its angle equals that of the pipelined CORDIC exactly. It takes
+one request a symbol, two cycles after the symbol's last error term leaves
+the lanes, and gives the angle 20 cycles later. ``err(n)`` is therefore held
+from 39 cycles after the last beat of symbol ``n`` reaches ``bt``. The last
+beat of symbol ``n + 1`` comes at least 240 cycles after that beat, which
+leaves a margin of 201 cycles. A cut symbol can end while the angle of the
+symbol ahead of it is still being formed. Its request is then dropped,
+because the burst ends with the cut and neither angle is used.
+
 CORDIC
 ^^^^^^
 
@@ -300,7 +312,7 @@ Rotating, ``rot(V, A)`` with input width ``n`` (12 or 16) and angle ``A``:
 3. Output ``sat(rnd(x * 39797, 18), n)`` and likewise for ``y``.
 
 The rotating CORDIC runs 14 iterations, the vectoring CORDIC 18, three
-of them a cycle.
+of them a cycle. The tracker's vectoring CORDIC runs one a cycle.
 
 Node table
 ----------

@@ -1,10 +1,12 @@
-// Unit testbench for the rotating and vectoring CORDICs against a bit-true reference.
+// Unit testbench for the rotating and vectoring CORDICs against a bit-true reference and each other.
 module ubr_cordic_tb;
 
   import ubr_pkg::*;
 
   localparam real PI = 3.14159265358979323846;
   localparam int VECTORS = 20000;
+  localparam int COMPARED = 20000;        // random vectors through both vectoring CORDICs
+  localparam int LAT_VEC_ITER = 20;       // iterated vectoring CORDIC, request to angle
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -181,6 +183,22 @@ module ubr_cordic_tb;
     .out_v     (vec_out_v)
   );
 
+  logic        iter_in_valid = 1'b0;
+  logic        iter_busy;
+  logic        iter_out_valid;
+  logic [19:0] iter_out_angle;
+
+  ubr_cordic_vec_iter u_vec_iter (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (iter_in_valid),
+    .in_x      (vec_in_x),
+    .in_y      (vec_in_y),
+    .busy      (iter_busy),
+    .out_valid (iter_out_valid),
+    .out_angle (iter_out_angle)
+  );
+
   // SCOREBOARD
   typedef struct {
     longint cycle;
@@ -191,8 +209,12 @@ module ubr_cordic_tb;
 
   entry_t rot_queue [$];
   entry_t vec_queue [$];
+  entry_t iter_queue [$];
+  longint pipe_angles [$];
   int rot_checked = 0;
   int vec_checked = 0;
+  int iter_sent = 0;
+  int iter_checked = 0;
   real rot12_worst = 0.0;
   real rot16_worst = 0.0;
   real angle_worst = 0.0;
@@ -216,8 +238,12 @@ module ubr_cordic_tb;
     if (rot_in_valid) begin
       rot_queue.push_back('{cycle, sext(longint'(rot_in_i), 16), sext(longint'(rot_in_q), 16), longint'(rot_in_angle)});
     end
+    // A vectoring entry's angle field marks a request that the iterated unit took too.
     if (vec_in_valid) begin
-      vec_queue.push_back('{cycle, sext(longint'(vec_in_x), 34), sext(longint'(vec_in_y), 34), 0});
+      vec_queue.push_back('{cycle, sext(longint'(vec_in_x), 34), sext(longint'(vec_in_y), 34), longint'(iter_in_valid)});
+    end
+    if (iter_in_valid) begin
+      iter_queue.push_back('{cycle, sext(longint'(vec_in_x), 34), sext(longint'(vec_in_y), 34), 0});
     end
 
     // ROTATING OUTPUTS
@@ -319,7 +345,43 @@ module ubr_cordic_tb;
           error = absolute(real'(sext(v, 16)) + 16384.0 * $sin(exact_angle));
           if (error > follower_worst) follower_worst = error;
         end
+        if (item.angle != 0) begin
+          pipe_angles.push_back(longint'(vec_out_angle));
+        end
         vec_checked++;
+      end
+    end
+
+    // ITERATED OUTPUTS
+    // The angle must equal the pipelined unit's, which the reference has checked above.
+    if (iter_in_valid && iter_busy) begin
+      $display("ERROR iter: request while busy at cycle %0d", cycle);
+      errors++;
+    end
+    if (iter_out_valid) begin
+      entry_t item;
+      longint pipe_angle;
+      longint angle;
+      longint mag;
+      longint u;
+      longint v;
+      if (iter_queue.size() == 0 || pipe_angles.size() == 0) begin
+        $display("ERROR iter: output without input at cycle %0d", cycle);
+        errors++;
+      end else begin
+        item = iter_queue.pop_front();
+        pipe_angle = pipe_angles.pop_front();
+        if (cycle - item.cycle != longint'(LAT_VEC_ITER)) begin
+          $display("ERROR iter: latency %0d", cycle - item.cycle);
+          errors++;
+        end
+        vec_ref(item.a, item.b, angle, mag, u, v);
+        if (longint'(iter_out_angle) != pipe_angle || pipe_angle != angle) begin
+          $display("ERROR iter: in (%0d,%0d) got angle %0d, pipelined %0d, reference %0d",
+                   item.a, item.b, iter_out_angle, pipe_angle, angle);
+          errors++;
+        end
+        iter_checked++;
       end
     end
   end
@@ -334,6 +396,8 @@ module ubr_cordic_tb;
   longint rot_corner_values [8] = '{0, 1, -1, 2047, -2048, -2047, 1000, -1000};
   longint vec_corner_values [10] = '{0, 1, -1, (64'sd1 <<< 33) - 1, -(64'sd1 <<< 33), (64'sd1 <<< 21) - 1,
                                      -(64'sd1 <<< 21), 64'sd1 <<< 21, -(64'sd1 <<< 21) - 1, 12345678};
+  longint iter_corner_values [$] = '{0, 1, -1, 2, -2, 12345678, -12345678, (64'sd1 <<< 33) - 1, -(64'sd1 <<< 33)};
+  logic random_phase = 1'b0;
   logic [15:0] corner_angles [12] = '{16'h0000, 16'h4000, 16'h8000, 16'hC000, 16'h3FFF, 16'h7FFF,
                                       16'hBFFF, 16'hFFFF, 16'h2000, 16'h6000, 16'hA000, 16'hE000};
 
@@ -354,11 +418,30 @@ module ubr_cordic_tb;
     rot_in_valid = 1'b0;
   endtask
 
+  // Waits until the iterated unit is free, sometimes a few cycles more, with noise on the inputs.
+  task automatic send_iter(input longint x, input longint y);
+    @(negedge clk);
+    rot_in_valid = 1'b0;
+    vec_in_valid = 1'b0;
+    iter_in_valid = 1'b0;
+    while (iter_busy || $urandom() % 4 == 0) begin
+      vec_in_x = 34'({$urandom(), $urandom()});
+      vec_in_y = 34'({$urandom(), $urandom()});
+      @(negedge clk);
+    end
+    vec_in_valid = 1'b1;
+    iter_in_valid = 1'b1;
+    vec_in_x = 34'(x);
+    vec_in_y = 34'(y);
+    iter_sent++;
+  endtask
+
   task automatic idle(input int cycles);
     repeat (cycles) begin
       @(negedge clk);
       rot_in_valid = 1'b0;
       vec_in_valid = 1'b0;
+      iter_in_valid = 1'b0;
       rot_in_i = 16'($urandom());
       vec_in_x = 34'({$urandom(), $urandom()});
     end
@@ -406,20 +489,62 @@ module ubr_cordic_tb;
     end
 
     idle(20);
-    if (rot_queue.size() != 0 || vec_queue.size() != 0) begin
-      $display("ERROR outputs missing: rot %0d vec %0d", rot_queue.size(), vec_queue.size());
+
+    // Iterated against pipelined, on both sides of every normalizing shift, then random vectors
+    for (int shift = 0; shift < 12; shift++) begin
+      iter_corner_values.push_back((64'sd1 <<< (21 + shift)) - 1);
+      iter_corner_values.push_back(64'sd1 <<< (21 + shift));
+      iter_corner_values.push_back(-(64'sd1 <<< (21 + shift)));
+      iter_corner_values.push_back(-(64'sd1 <<< (21 + shift)) - 1);
+    end
+    foreach (iter_corner_values[a]) begin
+      foreach (iter_corner_values[b]) begin
+        send_iter(iter_corner_values[a], iter_corner_values[b]);
+      end
+    end
+    random_phase = 1'b1;
+    for (int n = 0; n < COMPARED; n++) begin
+      send_iter(random_signed(34), random_signed(34));
+    end
+
+    idle(LAT_VEC_ITER + 2);
+    if (rot_queue.size() != 0 || vec_queue.size() != 0 || iter_queue.size() != 0) begin
+      $display("ERROR outputs missing: rot %0d vec %0d iter %0d", rot_queue.size(), vec_queue.size(),
+               iter_queue.size());
       errors++;
     end
     $display("rotating: %0d checked, worst error against exact %0.2f LSB (12-bit), %0.2f LSB (16-bit)",
              rot_checked, rot12_worst, rot16_worst);
     $display("vectoring: %0d checked, worst angle error %0.2f LSB (20-bit), magnitude %0.2e relative,",
              vec_checked, angle_worst, mag_worst, " follower %0.2f LSB", follower_worst);
-    if (errors == 0 && rot_checked > 0 && vec_checked > 0) begin
+    $display("iterated vectoring: %0d of %0d compared with the pipelined angle", iter_checked, iter_sent);
+    if (errors == 0 && rot_checked > 0 && vec_checked > 0 && iter_checked == iter_sent && iter_sent > 0) begin
       $display("UNIT PASS");
     end else begin
       $display("UNIT FAIL (%0d errors)", errors);
     end
     $finish;
+  end
+
+  // SELF-TEST
+  // +corrupt_iteration=N flips the lowest angle bit after iteration N of the first random vector,
+  // which the comparison must report.
+  initial begin
+    int corrupt_iteration;
+    logic [19:0] corrupted;
+    if ($value$plusargs("corrupt_iteration=%d", corrupt_iteration)) begin
+      wait (random_phase);
+      @(posedge clk);
+      @(posedge clk iff iter_in_valid);
+      @(posedge clk iff (iter_busy && !u_vec_iter.fold_step && u_vec_iter.iteration == 5'(corrupt_iteration)));
+      #1;
+      $display("self-test: angle corrupted after iteration %0d at cycle %0d", corrupt_iteration, cycle);
+      corrupted = u_vec_iter.z_q ^ 20'd1;
+      force u_vec_iter.z_q = corrupted;
+      @(posedge clk);
+      #1;
+      release u_vec_iter.z_q;
+    end
   end
 
   // WATCHDOG

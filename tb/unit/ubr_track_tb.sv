@@ -135,6 +135,7 @@ module ubr_track_tb;
   longint moves = 0;
   int errors = 0;
   int zero_symbols = 0;
+  int dropped = 0;
   logic check_enable = 1'b0;
   logic [15:0] expected_theta;
   logic pending_valid = 1'b0;
@@ -228,7 +229,12 @@ module ubr_track_tb;
       mode = $urandom_range(0, 4);
       sum_i = 0;
       sum_q = 0;
-      length = (cut && n == symbols - 1) ? $urandom_range(1, BEATS) : BEATS;
+      // Half of the cut symbols are short, so that some end while the angle of the symbol ahead
+      // is still being formed.
+      length = BEATS;
+      if (cut && n == symbols - 1) begin
+        length = ($urandom_range(0, 1) == 1) ? $urandom_range(1, 24) : $urandom_range(1, BEATS);
+      end
       beat = 0;
       while (beat < length) begin
         pe_event_t item;
@@ -295,8 +301,9 @@ module ubr_track_tb;
       stall = (burst % 3 == 0) ? 0 : $urandom_range(1, 30);
       run_burst($urandom_range(1, 6), stall, burst % 4 == 3);
     end
-    $display("bursts %0d, theta moves %0d, cycles checked %0d, zero sums %0d, errors %0d",
-             BURSTS, moves, checks, zero_symbols, errors);
+    $display("bursts %0d, theta moves %0d, cycles checked %0d, zero sums %0d, dropped requests %0d, errors %0d",
+             BURSTS, moves, checks, zero_symbols, dropped, errors);
+    $display("error held at most %0d cycles after the symbol's last beat, against %0d", ready_worst, BEATS);
     if (errors == 0 && checks > 0) begin
       $display("UNIT PASS");
     end else begin
@@ -314,6 +321,36 @@ module ubr_track_tb;
           $display("cycle %0d: theta %0d, expected %0d", cycle, theta, expected_theta);
         end
         errors++;
+      end
+    end
+  end
+
+  // DROPPED REQUESTS AND ERROR READINESS
+  // Readiness counts from the cycle in which a symbol's last beat is in bt to the first cycle
+  // in which its error is held.
+  longint clock_count = 0;
+  longint symbol_ends [$];
+  longint requests [$];
+  longint ready_worst = 0;
+
+  always @(posedge clk) begin
+    clock_count <= clock_count + 1;
+    if (rst_n) begin
+      if (dut.symbol_end) begin
+        symbol_ends.push_back(clock_count);
+      end
+      if (dut.vec_start && symbol_ends.size() != 0) begin
+        if (dut.vec_busy) begin
+          dropped++;
+          void'(symbol_ends.pop_front());
+        end else begin
+          requests.push_back(symbol_ends.pop_front());
+        end
+      end
+      if (dut.vec_done && requests.size() != 0) begin
+        longint ready;
+        ready = clock_count + 1 - requests.pop_front();
+        if (ready > ready_worst) ready_worst = ready;
       end
     end
   end
