@@ -560,8 +560,8 @@ instance      job
 u_rst         reset synchronizers, the test-mode bypass, rx reset state into hclk
 u_ingress     AXI4-Stream slave, symbol and burst framing, checks, ``s_axis_tready``
 u_ctl         burst sequencer, stalls, clock-gate enables, events and counters
-u_probe       LS estimates, ``PA``, ``PB``, ``R``, the probe average, ``u_bcoef`` use in the probes
-u_slope       ``C``, the vectoring CORDIC (``phi``, ``R``, ``S``), ``toff``, the ramp rotator
+u_probe       LS estimates, ``PA``, ``PB``, ``C`` and ``R`` on shared products, the probe average, ``u_bcoef`` use in the probes
+u_slope       the vectoring CORDIC (``phi``, ``R``, ``S``), ``toff``, the ramp rotator
 u_coef        ``S``, noise and threshold products, the update pipes, ``u_lss`` use
 u_ntab        eight node-table banks in four pairs, bank registers, the arbiter
 u_lss         LS scratch bank
@@ -628,17 +628,46 @@ Probe, u_probe:
 - Probe B beat ``w``: a read request in the ``bt`` cycle (combinational);
   ``bc_rdata`` holds ``HA`` three cycles later. The estimate stream carries
   the average ``H`` ``LAT_PROBE_B`` cycles after ``bt`` (``est_type_b = 1``).
+- ``c_done`` is high for one cycle, ``LAT_PROBE_A + 1`` cycles after the
+  ``bt`` of probe A's last beat, with ``C`` on ``c_i`` and ``c_q``. All three
+  are combinational, from the last add of the sum.
 - ``ps_valid`` pulses once the sums over probe B are final, with ``r_i``,
   ``r_q`` and ``p_sum = PA + PB`` held until the next probe B ends. Sums
   restart at beat 0 of each probe.
+
+``C`` and ``R`` are formed in u_probe on one set of products: two complex
+products a beat (eight real 12 x 12 products), registered, and one pair of
+34-bit sums. In the cycle after a probe-A beat the products take ``C``'s pairs
+from the estimate stream (``HA(k+1)`` with ``HA(k)`` within the beat and
+across the previous beat). In every other cycle they take ``R``'s pairs,
+``HB`` with ``HA`` read from ``u_bcoef``. ``PA`` and ``PB`` already share one
+set of four squares and one running sum in the same way.
+
+The products of a probe-A beat are summed ``LAT_PROBE_A + 1`` cycles after its
+``bt`` and those of a probe-B beat four cycles after, so both uses can meet
+only where a probe-A beat comes two cycles after a probe-B beat. Probe B never
+comes that soon after probe A, because the ingress holds it until ``phi`` is
+known. Probe A comes that soon after probe B only when probe B is cut and the
+next burst's probe A starts right after the erroneous beat. Probe A then takes
+the products, and the cut probe B, which never reaches ``ps_valid``, loses
+them. A good probe B is followed by no probe A until its update has ended, so
+its ``R`` is copied to ``r_i`` and ``r_q`` before the sum is used again. The
+RTL asserts both.
 
 Slope, u_slope:
 
 - ``phi`` is held from ``phi_valid`` (a pulse at most 12 cycles after the
   last probe-A estimate) until the next burst's ``phi_valid``.
   ``toff_valid`` pulses with ``toff_data = rshift(phi + 8, 4)``.
+- ``c_done`` from u_probe issues ``C`` to the vectoring CORDIC in the same
+  cycle.
 - The derotated stream ``hp_*`` carries ``H1`` exactly ``LAT_SLOPE_ROT``
-  cycles after the probe-B estimate of the same beat.
+  cycles after the probe-B estimate of the same beat. The ramp is a running
+  value, loaded at ``phi_valid`` and stepped by ``2 phi`` with each probe-B
+  estimate. The estimate stream gives a cycle that a probe-A and a probe-B
+  estimate both want to probe A, which happens only at the end of a cut probe
+  B, so one probe-B beat can be missing there. The ramp then steps twice, as
+  the parity of ``est_idx`` shows.
 - After both ``ps_valid`` and ``ss_valid``: ``post_valid`` pulses when
   ``r_mag``, ``delta``, ``theta_g``, ``cos_g`` and ``sin_g`` are all valid,
   and ``post_early`` pulses exactly ``CS_LEAD`` cycles before it. All hold

@@ -159,6 +159,9 @@ module ubr_probe_slope_tb;
   logic        est_type_b;
   logic [7:0]  est_idx;
   logic [47:0] est_data;
+  logic        c_done;
+  logic [33:0] c_i;
+  logic [33:0] c_q;
   logic        ps_valid;
   logic [33:0] r_i;
   logic [33:0] r_q;
@@ -198,6 +201,9 @@ module ubr_probe_slope_tb;
     .est_type_b (est_type_b),
     .est_idx    (est_idx),
     .est_data   (est_data),
+    .c_done     (c_done),
+    .c_i        (c_i),
+    .c_q        (c_q),
     .ps_valid   (ps_valid),
     .r_i        (r_i),
     .r_q        (r_q),
@@ -211,6 +217,9 @@ module ubr_probe_slope_tb;
     .est_type_b (est_type_b),
     .est_idx    (est_idx),
     .est_data   (est_data),
+    .c_done     (c_done),
+    .c_i        (c_i),
+    .c_q        (c_q),
     .ps_valid   (ps_valid),
     .r_i        (r_i),
     .r_q        (r_q),
@@ -266,11 +275,36 @@ module ubr_probe_slope_tb;
 
   beat_t est_expect [$];
   beat_t hp_expect [$];
+  int lost_estimates = 0;
+
+  // A probe-A estimate takes the cycle of a probe-B estimate still in flight, which is then lost
+  // together with its derotated beat.
+  function automatic void push_estimate(beat_t item);
+    int place;
+    if (!item.type_b) begin
+      for (int n = est_expect.size() - 1; n >= 0; n--) begin
+        if (est_expect[n].cycle == item.cycle) begin
+          for (int m = hp_expect.size() - 1; m >= 0; m--) begin
+            if (hp_expect[m].cycle == item.cycle + longint'(LAT_SLOPE_ROT)) hp_expect.delete(m);
+          end
+          est_expect.delete(n);
+          lost_estimates++;
+        end
+      end
+    end
+    place = est_expect.size();
+    while (place > 0 && est_expect[place-1].cycle > item.cycle) place--;
+    est_expect.insert(place, item);
+  endfunction
 
   longint a_last_est_cycle = -1;
   longint phi_cycle = -1;
   longint b_last_cycle = -1;
   logic [19:0] phi_expect;
+  logic [33:0] c_i_expect;
+  logic [33:0] c_q_expect;
+  int c_expected_count = 0;
+  int c_count = 0;
   logic [33:0] r_i_expect;
   logic [33:0] r_q_expect;
   logic [32:0] p_sum_expect;
@@ -291,6 +325,9 @@ module ubr_probe_slope_tb;
   longint ps_cycle = -1;
   longint ss_cycle = -1;
   int order_seen [3] = '{0, 0, 0};
+  int shared_conflicts = 0;
+  int skipped_beats = 0;
+  logic [7:0] hp_idx_before = 8'd0;
   real phi_worst = 0.0;
   longint phi_wait_worst = 0;
 
@@ -342,6 +379,8 @@ module ubr_probe_slope_tb;
           errors++;
         end else begin
           item = hp_expect.pop_front();
+          if (hp_idx != 8'd0 && hp_idx != hp_idx_before + 8'd1) skipped_beats++;
+          hp_idx_before = hp_idx;
           if (item.cycle != cycle || item.idx != hp_idx || item.data != hp_data) begin
             $display("ERROR cycle %0d: derotated idx %0d data %h, expected cycle %0d idx %0d data %h",
                      cycle, hp_idx, hp_data, item.cycle, item.idx, item.data);
@@ -350,6 +389,17 @@ module ubr_probe_slope_tb;
         end
         hp_count++;
       end
+
+      // C from the shared products, at probe A's last beat
+      if (c_done) begin
+        c_count++;
+        if (c_i != c_i_expect || c_q != c_q_expect || cycle != a_last_est_cycle + 1) begin
+          $display("ERROR cycle %0d: C (%0d,%0d), expected (%0d,%0d) in cycle %0d", cycle, $signed(c_i),
+                   $signed(c_q), $signed(c_i_expect), $signed(c_q_expect), a_last_est_cycle + 1);
+          errors++;
+        end
+      end
+      if (u_probe.take_c && u_probe.valid_q[4] && u_probe.type_b_q[4]) shared_conflicts++;
 
       // Slope
       if (phi_valid != toff_valid) begin
@@ -528,15 +578,16 @@ module ubr_probe_slope_tb;
     ss_valid = 1'b0;
   endtask
 
-  // One burst: probe A (cut after a_beats if fewer than 240), the wait for phi, probe B (cut likewise)
+  // One burst: probe A (cut after a_beats if fewer than 240), the wait for phi, probe B (cut likewise).
+  // A cut probe B is followed by its error cycle and b_tail idle cycles, then the next burst.
   task automatic run_burst(input int mode, input int a_beats, input int b_beats, input int ss_offset,
-                           input logic gaps);
+                           input logic gaps, input int b_tail = 40, input int a_pause = 0);
     bit flips_a [SUBCARRIERS];
     bit flips_b [SUBCARRIERS];
     longint power_a = 0;
     longint power_b = 0;
-    longint c_i = 0;
-    longint c_q = 0;
+    longint sum_c_i = 0;
+    longint sum_c_q = 0;
     longint sum_r_i = 0;
     longint sum_r_q = 0;
     longint angle;
@@ -565,16 +616,22 @@ module ubr_probe_slope_tb;
       sum_r_q += h_b_q[n] * h_a_i[n] - h_b_i[n] * h_a_q[n];
     end
     for (int n = 0; n < SUBCARRIERS - 1; n++) begin
-      c_i += h_a_i[n+1] * h_a_i[n] + h_a_q[n+1] * h_a_q[n];
-      c_q += h_a_q[n+1] * h_a_i[n] - h_a_i[n+1] * h_a_q[n];
+      sum_c_i += h_a_i[n+1] * h_a_i[n] + h_a_q[n+1] * h_a_q[n];
+      sum_c_q += h_a_q[n+1] * h_a_i[n] - h_a_i[n+1] * h_a_q[n];
     end
 
     // Probe A
     phi_before_count = phi_count;
+    if (a_beats == BEATS) begin
+      c_i_expect = 34'(sum_c_i);
+      c_q_expect = 34'(sum_c_q);
+      c_expected_count++;
+    end
     for (int w = 0; w < a_beats; w++) begin
+      if (w == 1) quiet(a_pause);
       send_beat(TYPE_PROBE_A, w, pack(y_a_i[2*w], y_a_q[2*w], y_a_i[2*w+1], y_a_q[2*w+1]), w == BEATS - 1, gaps);
-      est_expect.push_back('{cycle + longint'(LAT_PROBE_A), 1'b0, 8'(w),
-                             pack(h_a_i[2*w], h_a_q[2*w], h_a_i[2*w+1], h_a_q[2*w+1])});
+      push_estimate('{cycle + longint'(LAT_PROBE_A), 1'b0, 8'(w),
+                      pack(h_a_i[2*w], h_a_q[2*w], h_a_i[2*w+1], h_a_q[2*w+1])});
     end
     quiet(1);
     if (a_beats < BEATS) begin
@@ -586,7 +643,7 @@ module ubr_probe_slope_tb;
       return;
     end
 
-    vec_ref(c_i, c_q, angle, mag, u, v);
+    vec_ref(sum_c_i, sum_c_q, angle, mag, u, v);
     phi_expect = 20'(angle);
     phi_expected_count++;
     while (phi_count == phi_before_count) @(negedge clk);
@@ -613,13 +670,13 @@ module ubr_probe_slope_tb;
         avg_q[j] = (h_a_q[2*w+j] + h_b_q[2*w+j] + 1) >>> 1;
         rot_ref(avg_i[j], avg_q[j], -ramp(longint'(phi_expect), 16 + 2 * w + j), out_i[j], out_q[j]);
       end
-      est_expect.push_back('{cycle + longint'(LAT_PROBE_B), 1'b1, 8'(w), pack(avg_i[0], avg_q[0], avg_i[1], avg_q[1])});
+      push_estimate('{cycle + longint'(LAT_PROBE_B), 1'b1, 8'(w), pack(avg_i[0], avg_q[0], avg_i[1], avg_q[1])});
       hp_expect.push_back('{cycle + longint'(LAT_PROBE_B + LAT_SLOPE_ROT), 1'b1, 8'(w), pack(out_i[0], out_q[0], out_i[1], out_q[1])});
     end
     b_last_cycle = cycle;
     quiet(1);
     if (b_beats < BEATS) begin
-      quiet(40);
+      quiet(b_tail);
       return;
     end
 
@@ -659,19 +716,39 @@ module ubr_probe_slope_tb;
     for (int n = 0; n < 8; n++) begin
       run_burst(($urandom() % 3 == 0) ? MODE_RANDOM : MODE_CHANNEL, BEATS, BEATS, $urandom() % 25, 1'($urandom()));
     end
+
+    // Probe A right after a cut probe B. Each comment names what the burst's probe A meets.
+    run_burst(MODE_CHANNEL, BEATS, 150, 0, 1'b0, 0);
+    run_burst(MODE_CHANNEL, BEATS, 90, 0, 1'b0, 0);         // B 148, 149 lose their estimates, 149 the products
+    run_burst(MODE_RANDOM, BEATS, 2, 0, 1'b0, 0, 2);        // B 88 loses its estimate, 89 the products
+    run_burst(MODE_CHANNEL, BEATS, 1, 0, 1'b0, 0, 3);       // B 0 loses its estimate, 1 the products
+    run_burst(MODE_FULL_SCALE, BEATS, 200, 0, 1'b0, 1);     // B 0 loses the products and its estimate
+    run_burst(MODE_CHANNEL, BEATS, BEATS, 9, 1'b0);         // one cycle later, B 199 loses its estimate
+    for (int n = 0; n < 12; n++) begin
+      run_burst(($urandom() % 3 == 0) ? MODE_RANDOM : MODE_CHANNEL, BEATS, 1 + $urandom() % (BEATS - 1), 0,
+                1'($urandom()), $urandom() % 3, $urandom() % 3);
+    end
+    run_burst(MODE_CHANNEL, BEATS, BEATS, 3, 1'b1);
     quiet(20);
 
     if (est_expect.size() != 0 || hp_expect.size() != 0) begin
       $display("ERROR %0d estimates and %0d derotated beats missing", est_expect.size(), hp_expect.size());
       errors++;
     end
-    if (phi_count != phi_expected_count || ps_count != ps_expected_count || post_count != post_expected_count) begin
-      $display("ERROR counts: phi %0d/%0d ps %0d/%0d post %0d/%0d", phi_count, phi_expected_count, ps_count,
-               ps_expected_count, post_count, post_expected_count);
+    if (phi_count != phi_expected_count || ps_count != ps_expected_count || post_count != post_expected_count ||
+        c_count != c_expected_count) begin
+      $display("ERROR counts: C %0d/%0d phi %0d/%0d ps %0d/%0d post %0d/%0d", c_count, c_expected_count, phi_count,
+               phi_expected_count, ps_count, ps_expected_count, post_count, post_expected_count);
       errors++;
     end
-    $display("checked %0d estimates, %0d derotated beats, %0d slopes, %0d probe sums, %0d post results",
-             est_count, hp_count, phi_count, ps_count, post_count);
+    $display("checked %0d estimates, %0d derotated beats, %0d C sums, %0d slopes, %0d probe sums, %0d post results",
+             est_count, hp_count, c_count, phi_count, ps_count, post_count);
+    $display("probe A after a cut probe B: %0d products given to C over R, %0d estimates lost, %0d skipped beats",
+             shared_conflicts, lost_estimates, skipped_beats);
+    if (shared_conflicts == 0 || lost_estimates == 0 || skipped_beats == 0) begin
+      $display("ERROR probe A after a cut probe B was not covered");
+      errors++;
+    end
     $display("worst slope error against the generated channel: %0.2f LSB (20-bit),", phi_worst,
              " phi_valid %0d cycles after the last estimate", phi_wait_worst);
     $display("ss_valid before, with and after ps_valid: %0d, %0d, %0d bursts", order_seen[0], order_seen[1],
@@ -686,6 +763,15 @@ module ubr_probe_slope_tb;
       $display("UNIT FAIL (%0d errors)", errors);
     end
     $finish;
+  end
+
+  // SELF-TEST
+  // With +wrong_select probe B keeps the shared products when both want them, and the run must fail.
+  initial begin
+    if ($test$plusargs("wrong_select")) begin
+      $display("self-test: probe B given the shared products over probe A");
+      force u_probe.pairs_c = !u_probe.est_type_b && !(u_probe.valid_q[3] && u_probe.type_b_q[3]);
+    end
   end
 
   // WATCHDOG
