@@ -72,9 +72,15 @@ export UBR_SYNC_FIRST_STAGE = *sync_stage1_q*
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
 
 # CLOCK TREE
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 50
-export CTS_BUF_DISTANCE = 100
+# Leaves of at most 8 registers within 80 um, for the kit's fan-out limit of 8. The trunk runs
+# on Metal4 and Metal5 (FASTROUTE_TCL) with a sg13g2_buf_16 root and up to 400 um between its
+# cells. Inverters are listed with the buffers: a tree of buffers alone came out 1 ns later.
+# The physical notes derive the targets of 2.0 ns insertion and 0.25 ns skew.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 80 -distance_between_buffers 400 \
+	-root_buf sg13g2_buf_16 -max_skew 0.2 \
+	-buf_list "sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16"
+export UBR_CLOCK_TRUNK_LAYERS = Metal4-Metal5
+export UBR_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_sram_clocks.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

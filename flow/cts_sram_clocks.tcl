@@ -13,3 +13,7 @@ foreach inst [$block getInsts] {
     lappend ::ubr_sram_clocks [list [$inst getName] [$clock_net getName] [$parked getName]]
 }
 utl::info FLW 930 "parked the clock pins of [llength $::ubr_sram_clocks] SRAMs"
+
+# TRUNK LAYERS
+# The tree builder prices its trunk by the layers that clock routing will use.
+source $::env(FASTROUTE_TCL)

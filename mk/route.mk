@@ -1,6 +1,6 @@
 # CLOCK TREE, ROUTING AND FINISH
 # The same content stamps as the earlier stages: a stage reruns when its inputs' contents change.
-CTS_INPUTS := flow/config.mk flow/cts_sram_clocks.tcl flow/post_cts.tcl $(CONSTRAINTS)
+CTS_INPUTS := flow/config.mk flow/cts_sram_clocks.tcl flow/fastroute.tcl flow/post_cts.tcl $(CONSTRAINTS)
 ROUTE_INPUTS := flow/config.mk flow/fastroute.tcl
 FINISH_INPUTS := flow/config.mk
 
