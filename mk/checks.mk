@@ -36,7 +36,7 @@ xcheck-selftest: $(CHECK_NETLIST)
 # Read from a sign-off run folder. Each session loads exactly one corner, because several
 # corners in one session mix corner delays in some views.
 .PHONY: timing-lists timing-lists-selftest clock-lead-check clock-lead-check-selftest \
-	utilization-check utilization-check-selftest utilization-check-eco
+	clock-tree-check clock-tree-check-selftest utilization-check utilization-check-selftest utilization-check-eco
 SIGNOFF_DIR ?= build/signoff/$(TOP)
 REPORT_DIR ?= build/reports/$(notdir $(SIGNOFF_DIR))
 EXTRA_SDC ?=
@@ -113,6 +113,21 @@ clock-lead-check:
 clock-lead-check-selftest:
 	@$(REPORT_MAKE) $(REPORT_DIR)/summary.txt
 	$(LEAD_CHECK) --self-test
+
+# CLOCK TREES
+# Insertion delay and skew of each tree at its registers, at the slow corner; the physical
+# notes derive the targets.
+TREE_LIMITS := rx_clk=2.0,0.25 hclk=1.0,0.1
+TREE_CHECK = $(REPORTS_PY) tree --corner $(SLOW_CORNER) $(addprefix --limit ,$(TREE_LIMITS)) \
+	$(REPORT_DIR)/clock_summary.tsv
+
+clock-tree-check:
+	@$(REPORT_MAKE) $(REPORT_DIR)/summary.txt
+	$(TREE_CHECK)
+
+clock-tree-check-selftest:
+	@$(REPORT_MAKE) $(REPORT_DIR)/summary.txt
+	$(TREE_CHECK) --self-test
 
 # UTILIZATION
 # Report checks read the sign-off's export of the layout. The ECO's own checks run before its

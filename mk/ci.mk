@@ -38,5 +38,5 @@ own-checks: check-floorplan scan-check scan-check-selftest xcheck xcheck-selftes
 own-checks-eco: eco-figures eco-figures-selftest utilization-check-eco
 	$(SUBMAKE) scan-check xcheck CHECK_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_DIR=$(BUILD)/checks/eco
 
-report-checks: timing-lists timing-lists-selftest clock-lead-check clock-lead-check-selftest \
+report-checks: timing-lists timing-lists-selftest clock-lead-check clock-lead-check-selftest clock-tree-check clock-tree-check-selftest \
 	utilization-check utilization-check-selftest

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import shutil
 import sys
 import tempfile
@@ -13,6 +14,7 @@ KINDS = ["SRAM input", "SRAM output to register", "scan path", "register to regi
 REGIONS = ["channel W0", "channel W1", "channel E0", "channel E1", "canyon", "north band", "stack edge"]
 FAMILIES = ["buf", "inv", "dly", "clock buffer", "clock gate", "flop", "logic gate", "SRAM output", "input port"]
 REPORTS = ["hold", "transitions", "transition_list", "clocks"]
+TREE_COLUMNS = ["clock", "corner", "sinks", "count", "min_ns", "mean_ns", "max_ns", "skew_ns"]
 LEAD_COLUMNS = ["sram", "clock", "corner", "clock_pin_ns", "bank_registers", "bank_mean_ns", "lead_ns"]
 
 # record: (fields after the record name, or None for at least one, indexes of numeric fields)
@@ -370,23 +372,25 @@ def check_lead(path, corner, low, high):
     print(f"PASS: every SRAM clock pin at {corner} leads its bank's registers by {low:g} to {high:g} ns")
 
 
-def check_utilization(path, target, tolerance):
-    rows = read_table(path, ["cell_area_um2", "free_area_um2", "utilization"])
-    if len(rows) != 1:
-        raise InputError(f"{path}: {len(rows)} rows, one expected")
-    row = rows[0]
-    utilization = number(row["utilization"], path)
-    cells = number(row["cell_area_um2"], path)
-    free = number(row["free_area_um2"], path)
-    if cells <= 0 or free <= 0 or abs(cells / free - utilization) > 1e-4:
-        raise InputError(f"{path}: the utilization does not follow from the areas")
-    limit = target + tolerance
-    print(f"utilization {100 * utilization:.2f}% ({cells / 1e6:.4f} mm2 of cells over {free / 1e6:.4f} mm2), "
-          f"limit {100 * limit:.0f}%")
-    if utilization > limit:
-        raise CheckFailed(f"utilization {100 * utilization:.2f}% lies above {100 * target:.0f}% "
-                          f"+ {100 * tolerance:.0f} points")
-    print("PASS: utilization within the target and its tolerance")
+def check_tree(path, corner, limits):
+    rows = [row for row in read_table(path, TREE_COLUMNS) if row["corner"] == corner and row["sinks"] == "registers"]
+    over = []
+    for clock, (insertion_max, skew_max) in sorted(limits.items()):
+        found = [row for row in rows if row["clock"] == clock]
+        if len(found) != 1:
+            raise InputError(f"{path}: {len(found)} register rows of {clock} at {corner}, one expected")
+        row = found[0]
+        mean = number(row["mean_ns"], f"{path}: {clock}")
+        skew = number(row["skew_ns"], f"{path}: {clock}")
+        print(f"{clock:8s} {corner}  {row['count']} registers  insertion {mean:.3f} ns (limit {insertion_max:g})  "
+              f"skew {skew:.3f} ns (limit {skew_max:g})")
+        if mean > insertion_max:
+            over.append(f"{clock} insertion {mean:.3f} ns")
+        if skew > skew_max:
+            over.append(f"{clock} skew {skew:.3f} ns")
+    if over:
+        raise CheckFailed(f"clock tree over its targets at {corner}: " + ", ".join(over))
+    print(f"PASS: every clock tree within its insertion delay and skew targets at {corner}")
 
 
 # SELF-TESTS
@@ -448,14 +452,39 @@ def lead_self_test(args, work):
         ("no table", check_lead, (os.path.join(work, "none.tsv"), args.corner, args.min, args.max), 2)])
 
 
-def utilization_self_test(args, work):
-    truncated = os.path.join(work, "utilization.tsv")
-    with open(args.table) as source, open(truncated, "w") as file:
-        file.write(source.readline())
-    return self_test("the utilization check fails above its limit", [
-        ("target 100%", check_utilization, (args.table, 1.0, args.tolerance), 0),
-        ("target 0%", check_utilization, (args.table, 0.0, args.tolerance), 1),
-        ("header only", check_utilization, (truncated, args.target, args.tolerance), 2)])
+def doctor_tree(path, clock, column, value, work, name):
+    rows = read_table(path, TREE_COLUMNS)
+    header = list(rows[0].keys())
+    doctored = os.path.join(work, name)
+    with open(doctored, "w") as file:
+        file.write("\t".join(header) + "\n")
+        for row in rows:
+            if row["clock"] == clock and row["sinks"] == "registers":
+                row = dict(row, **{column: f"{value:.3f}"})
+            file.write("\t".join(row[key] for key in header) + "\n")
+    return doctored
+
+
+def tree_self_test(args, work):
+    limits = tree_limits(args.limit)
+    clock = sorted(limits)[0]
+    insertion_max, skew_max = limits[clock]
+    late = doctor_tree(args.table, clock, "mean_ns", insertion_max + 0.1, work, "late.tsv")
+    skewed = doctor_tree(args.table, clock, "skew_ns", skew_max + 0.1, work, "skewed.tsv")
+    return self_test("the tree check fails on a late tree and on a skewed one", [
+        (f"{clock} insertion {insertion_max + 0.1:.3f} ns", check_tree, (late, args.corner, limits), 1),
+        (f"{clock} skew {skew_max + 0.1:.3f} ns", check_tree, (skewed, args.corner, limits), 1),
+        ("no table", check_tree, (os.path.join(work, "none.tsv"), args.corner, limits), 2)])
+
+
+def tree_limits(entries):
+    limits = {}
+    for entry in entries:
+        match = re.fullmatch(r"(\w+)=([0-9.]+),([0-9.]+)", entry)
+        if not match:
+            raise SystemExit(f"--limit {entry}: expected CLOCK=INSERTION,SKEW in ns")
+        limits[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+    return limits
 
 
 def merge_self_test(args, work):
@@ -500,11 +529,11 @@ def main():
     command.add_argument("--self-test", action="store_true",
                          help="check a copy with one lead moved outside the range, which must fail")
     command.add_argument("table")
-    command = commands.add_parser("utilization")
-    command.add_argument("--target", type=float, required=True)
-    command.add_argument("--tolerance", type=float, required=True)
+    command = commands.add_parser("tree")
+    command.add_argument("--corner", required=True)
+    command.add_argument("--limit", action="append", required=True, help="CLOCK=INSERTION,SKEW in ns")
     command.add_argument("--self-test", action="store_true",
-                         help="check against a target the layout must exceed, which must fail")
+                         help="check copies with a late and a skewed tree, which must fail")
     command.add_argument("table")
     args = parser.parse_args()
 
@@ -512,13 +541,13 @@ def main():
         folder = args.report_dir if args.command == "merge" else os.path.dirname(os.path.abspath(args.table))
         os.makedirs(folder, exist_ok=True)
         with tempfile.TemporaryDirectory(prefix="selftest_", dir=folder) as work:
-            test = {"merge": merge_self_test, "lead": lead_self_test, "utilization": utilization_self_test}
+            test = {"merge": merge_self_test, "lead": lead_self_test, "tree": tree_self_test}
             return test[args.command](args, work)
     if args.command == "merge":
         return run_check(merge, args)
     if args.command == "lead":
         return run_check(check_lead, args.table, args.corner, args.min, args.max)
-    return run_check(check_utilization, args.table, args.target, args.tolerance)
+    return run_check(check_tree, args.table, args.corner, tree_limits(args.limit))
 
 
 if __name__ == "__main__":
