@@ -40,7 +40,7 @@ endef
 FLOORPLAN_INPUTS := flow/config.mk flow/ubr.pinorder flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/macro_blockages.tcl \
 	flow/tracks.tcl flow/fastroute.tcl flow/rows.tcl flow/pdn.tcl flow/check_supply.tcl flow/scan_swap.tcl \
 	$(CONSTRAINTS)
-PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/check_place.tcl $(CONSTRAINTS)
+PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/sram_outputs.tcl flow/check_place.tcl $(CONSTRAINTS)
 GRT_INPUTS := flow/config.mk flow/global_route.tcl flow/fastroute.tcl
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_TOOL_FILES),$(SYNTH_EFFORT) $(RTL_FILES)))

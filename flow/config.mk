@@ -68,6 +68,8 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/sram_outputs.tcl
+export UBR_SRAM_OUTPUT_REACH = 40
 export UBR_SYNC_FIRST_STAGE = *sync_stage1_q*
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
 

@@ -6,6 +6,6 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # Clock nets that reach no register or macro pin (the trunk) keep to the two upper layers,
-# whose resistance is a quarter of Metal2's and under half of Metal3's, so that the tree needs
-# fewer levels.
+# which the platform's wire values price at a quarter of Metal2's resistance, so that the tree
+# needs fewer levels.
 set_routing_layers -signal $::env(UBR_SIGNAL_LAYERS) -clock $::env(UBR_CLOCK_TRUNK_LAYERS)
