@@ -28,26 +28,52 @@ times the height, rounded up to whole rows (3.78 um) and sites (0.48 um). The di
 margin of one row at the south and north edges and five sites at the west and east
 edges, so that the rails at the core's edge stay inside it. There is no ring.
 
-=========================================  ===============  ==============
-quantity                                   plan             first netlist
-=========================================  ===============  ==============
-cells                                      64,000           118,209
-flops                                      --               12,033
-standard-cell area after synthesis         0.74 mm2 [#]_    1.617 mm2
-scan growth                                --               0.175 mm2
-placed area with tree and repairs          --               1.917 mm2
-macro area                                 1.387 mm2        1.387 mm2
-core area                                  2.71 mm2         4.811 mm2
-core (width x height)                      2.08 x 1.30 mm   2.776 x 1.735 mm
-canyon between the stacks                  510 um           1,207 um
-band above the stacks                      230 um           676 um
-=========================================  ===============  ==============
+=========================================  ===============  ==============  ==============
+quantity                                   plan             release 1.0     release 1.1
+=========================================  ===============  ==============  ==============
+cells                                      64,000           118,209         104,257
+flops                                      --               12,033          11,370
+standard-cell area after synthesis         0.74 mm2 [#]_    1.617 mm2       1.452 mm2
+scan growth                                --               0.175 mm2       0.165 mm2
+placed area with tree and repairs          --               1.917 mm2       1.731 mm2
+routed cell area                           --               1.936 mm2       1.730 mm2
+macro area                                 1.387 mm2        1.387 mm2       1.387 mm2
+core area                                  2.71 mm2         4.817 mm2       4.487 mm2
+core (width x height)                      2.08 x 1.30 mm   2.776 x 1.735   2.679 x 1.675
+die area                                   --               4.846 mm2       4.515 mm2
+canyon between the stacks                  510 um           1,207 um        1,110 um
+band above the stacks                      230 um           676 um          615 um
+=========================================  ===============  ==============  ==============
 
 .. [#] The plan's figure already held scan, tree and repairs.
 
-The netlist holds nearly twice the plan's logic, so the core is 1.8 times as large and
-the canyon and band grow with it. At placement the cells fill 54.4% of the free core, and
-58.2% with the 7% still to come.
+Release 1.0's routed cells came to 2.6 times the plan's figure, so its core is 1.8 times
+as large and the canyon and band grow with it. Its routed cells fill 56.45% of the core
+less the macros.
+
+Release 1.1 recovers cell area without a change of function (Ponokai-UBR specification,
+Revision 1.1) and keeps the stacks, the 80 um channels, the pin sides and the 7% growth,
+so the outline follows the smaller netlist. The stack is 1,059.26 um tall (four banks of
+191.34 um, the buffer SRAM of 118.78 um, two channels and two back-to-back gaps of 7.56 um)
+and 784.48 um wide, so the canyon is the core width less 1,568.96 um and the band the core
+height less 1,059.26 um. The routed cells came to 1,730,049 um2 against the estimate of
+1,730,513 um2. The rounding to whole rows and sites makes the core 4,486,695 um2, which
+puts utilization at 55.82%. The die of 2,684.16 x 1,682.10 um
+(4,515,026 um2) lies 3.5% under the specification's goal of 4,680,000 um2, because the
+cells came out 5% under the cell-area goal.
+
+We compared the two placements before routing, with the same global-route script and
+settings (Ponokai-UBR run records, Release 1.1):
+
+========================================  ===============  ===============
+at placement                              release 1.0      release 1.1
+========================================  ===============  ===============
+registers                                 12,033           11,370
+wire by the placer's estimate             5,413,953 um     4,944,113 um
+wire per register                         450 um           435 um
+overflowing gcells after global route     5 (canyon)       2 (canyon)
+worst setup slack, slow, global routes    +0.437 ns        +0.344 ns
+========================================  ===============  ===============
 
 Macro stacks and channels
 -------------------------
@@ -161,6 +187,49 @@ and still under 2% of the share.
 TopMetal2 rule: lines wider than 5 um that run side by side for more than 50 um need 5 um
 between them. The block draws nothing on TopMetal2, so the rule binds only the chip's
 straps above it.
+
+Clock tree
+----------
+
+The chip's clock tree has to reach our clock pins early by the block's insertion delay,
+so that the neighbours' registers and ours see the same mean edge (Ponokai-UBR
+integration notes, Clocks). That early segment is the chip's own cells and wire, which
+sign-off times with 5% OCV early and late, so every path between the block and a
+neighbour loses about 10% of our insertion delay to OCV that no common path gives back.
+Release 1.0's rx_clk tree had 3.0 ns of insertion delay at the slow corner, which cost the
+chip 0.3 ns on each crossing, more than the whole 0.25 ns setup uncertainty of rx_clk.
+We hold that loss to 0.2 ns, so the targets at the slow corner are:
+
+- rx_clk: at most 2.0 ns of insertion delay, the mean arrival at its registers, and at
+  most 0.25 ns between its earliest and latest register. Sign-off holds registers on port
+  paths within 2% of the period (0.17 ns) of the mean, and a spread of 0.25 ns keeps every
+  register within 0.125 ns of it, whichever register a port path ends on.
+- hclk: at most 1.0 ns and 0.1 ns. Its 468 registers sit in the band near the north edge.
+
+``make clock-tree-check`` holds each sign-off run's clock lists to these targets.
+
+Release 1.0's tree was 34 levels deep. A trunk of 16 inverters ran from the west pin
+across the die with a cell every 151 um on the lower layers, whose resistance the tree
+builder prices, and the branches then used small buffers (sg13g2_buf_1 and buf_2) at
+about 120 ps a level. The tree of release 1.1:
+
+- Root cell sg13g2_buf_16 at the pin, and up to 400 um between the trunk's cells.
+- Trunk nets, the clock nets that reach no register or macro pin, routed on Metal4 and
+  Metal5 only, away from the leaves and the logic on the lower layers. The tree builder
+  prices the trunk on those layers, with the platform's wire values for them, a quarter of
+  those for Metal2.
+- Inverters (inv_2 to inv_16) and buffers (buf_2 to buf_16) to choose from. With buffers
+  alone the builder kept to one family, and the tree came out 1 ns later.
+- Leaves of at most 8 registers, the kit's fan-out limit, within 80 um. A span of 50 um
+  needed 3,100 leaf cells and one of 120 um made the tree 0.6 ns later.
+- The skew limit of the builder at 0.2 ns, so that it spends no skew on data paths.
+- The SRAM clock pins join the tree two levels above their read registers' leaf, as in
+  release 1.0.
+
+At the tree step of release 1.1 the builder reports 1.90 to 1.96 ns to the rx_clk
+registers with 58 ps of skew, against 3.13 to 3.21 ns with buffers alone on the same
+placement. The routed trees have 2,449 cells of 35,667 um2 (2,362 and 87 for the two
+clocks), against 4,310 cells of 50,794 um2 in release 1.0.
 
 Pins
 ----

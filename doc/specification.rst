@@ -526,6 +526,68 @@ reasons:
 
 No function was cut to reach a size, and no logic was added to reach one.
 
+Revision 1.1: area recovery
+---------------------------
+
+The die is priced on core area, and the core follows the standard-cell area at
+56% utilization. Release 1.0 routed 1,935,959 um2 of cells. Revision 1.1 holds
+the function, the register map and every cycle of the unit interfaces as
+release 1.0 has them, and takes the cell area to at most 1,820,000 um2 and the
+die to at most 4,680,000 um2. We broke release 1.0's routed cells down by unit
+and by kind (Ponokai-UBR run records, Cell area of release 1.0 by unit and
+kind): flops 39.6%, CORDIC rows 20.2%, multipliers and squares 19.7%, muxes
+and read selects 5.5%, adders 4.5%, repair buffers 5.0%, clock tree 2.6%, tie
+cells 1.2% and hold cells 0.9%. Each change below cites its line of that
+breakdown. The saving is the synthesized area that the change removed.
+
+The savings below are measured, each change synthesized on top of the ones
+above it, so they add up to the whole drop of the synthesized area (3,003,913
+to 2,838,998 um2 with the macros). The split of the shared products, the one
+sum and the ramp comes from synthesizing the probe and slope units alone, and
+each line is net of the selects and registers that the change added.
+
+==========================================  ===========================  ========  ==========
+change                                      breakdown line               um2       saved um2
+==========================================  ===========================  ========  ==========
+synthesis at high effort                    logic                        982,900   26,061
+tracker's vectoring CORDIC iterated, one    ``u_track.u_vec``            113,643   71,970
+iteration a cycle (Phase tracking)
+one set of conjugate products for ``C`` in  products of ``C`` and ``R``  111,210   about 51,600
+probe A and ``R`` in probe B
+one running sum for ``C`` and ``R``         sums of ``C`` and ``R``      --        about 8,500
+ramp angle by accumulation in u_slope       ramp multiplier, u_slope     --        about 6,070
+the last three together                                                            66,885
+total                                                                              164,916
+==========================================  ===========================  ========  ==========
+
+The clock tree is planned anew for the smaller outline (Ponokai-UBR physical
+design, Clock tree), which also takes tree cells and hold cells out. Items
+looked at and left as they are:
+
+- ``PA`` and ``PB`` already share one set of four squares and one sum.
+- The update pipes and the lanes are not shared. Apart from their
+  multipliers they do different arithmetic, and a shared multiplier would put
+  a select into the update pipe, where none may go: the pipe's depth must stay
+  between 2 and 6 modulo 8 for the bank pairs, and the latency has one cycle
+  left. The lanes drain into the output buffer 16 cycles after the last
+  payload beat, so back-pressure from the east sink is not what keeps them
+  apart.
+- The shared vectoring CORDIC of u_slope keeps its six rows of three
+  iterations. ``S`` lies on the latency path, ``R`` leads it by eight cycles
+  and ``C`` shares the same rows, so an iterated row would lengthen the update
+  latency by three cycles or more against the one cycle that is left.
+- The output buffer keeps its 24 beats (146,805 um2 with its read selects),
+  because the credit loop and the lanes' 16 cycles keep about 20 beats in
+  flight at full rate. A smaller buffer would stall the input with an idle
+  sink.
+- The four copies of the thresholds in the AHB slave (written on hclk, held
+  for the crossing, applied and in use on rx_clk) carry the register map's
+  one-apply rule across the two clocks.
+- Repair buffers mostly come from the kit's fan-out limit of 8 on every net.
+
+No sharing mux enters the update pipe, and the update latency stays at 279
+cycles (Latency and throughput).
+
 Floorplan and clocking
 ----------------------
 
