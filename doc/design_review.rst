@@ -290,3 +290,100 @@ closed and the ECO was scripted.
      - the specification states the tree's lead, and the read paths meet
        setup with it
      - ``make clock-lead-check``
+
+Revision 1.1: area recovery
+---------------------------
+
+The area recovery changes the architecture, so the revised sections of the
+specification and the physical notes went to a reviewer who had only the
+requirements and those sections. The plan's own review of the revision came
+first, with the findings below (11 to 15 of the architecture review).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - 11: the plan's unit table formed ``C`` over probe B, so its products
+       could not serve ``R`` there
+     - serious (plan text)
+     - the specification forms ``C`` over probe A from ``HA`` since release
+       1.0; ``C`` in probe A and ``R`` in probe B now share one set of
+       products and one sum in u_probe
+     - every run of the top-level testbench (``toff_data``, ``phi`` and the
+       payload exact); unit bench ``+wrong_select`` fails as it must
+   * - 12: iterated CORDIC rows lengthen the latency path
+     - serious
+     - the shared vectoring CORDIC keeps its rows; only the tracker's own
+       CORDIC iterates, with 201 cycles to spare
+     - ``workload``: update_cycles 279, symbol_cycles 240; unit bench:
+       ``phi_valid`` 12 cycles after the last probe-A estimate
+   * - 13: a sharing stage in the update pipe breaks the latency and the
+       bank schedule
+     - serious
+     - no select entered the update pipe; ``UPD_DEPTH`` stays 14 (6 modulo 8)
+     - the RTL's ``depth_in_range`` assertion; ``workload``
+   * - 14: the update pipes and the lanes overlap under sink back-pressure
+     - moderate
+     - not shared. The revision's review found the premise does not hold
+       here (the lanes drain into the output buffer), so the reason given is
+       the select that sharing would put into the update pipe
+     - ``backpressure`` run
+   * - 15: the die target had no room for the site grid at 56%
+     - minor
+     - the goal counts the Liberty macro areas, the 3.25 um margin and one
+       row; the cell-area goal is 1,820,000 um2
+     - sign-off goals ``cell_area_um2`` and ``die_area_um2``;
+       ``make utilization-check`` (55% to 57%)
+
+The reviewer of the revised sections worked probe A behind a cut probe B in
+each cycle, back-to-back bursts, cut payload symbols, the tracker's deadline,
+the latency table cycle by cycle, the ramp over a missing estimate, the
+outline arithmetic and the clock-tree derivation. The latency budget, the
+tracker's 201-cycle margin, the ramp accumulation, the select rule for
+probe A two cycles behind probe B, the die and the stack figures were
+recomputed and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - Probe A one cycle behind a forwarded probe-B beat would sum a stale
+       ``R`` product into ``C``
+     - moderate
+     - cannot occur: the beat that cuts a probe B is never forwarded (Burst
+       format, Malformed input), so probe A comes at least two cycles later;
+       the RTL asserts it
+     - ``probe_a_spacing`` assertion, which ``tb/unit/ubr_probe_spacing_tb.sv``
+       drives into failure
+   * - The savings table added to 179,518 um2 against a drop of 165,000 um2
+     - minor
+     - each change measured on top of the ones before it; the lines add to
+       164,916 um2
+     - synthesis of each step (Revision 1.1 record)
+   * - Outline figures taken before rounding: core 4.477 mm2, utilization
+       55.98%
+     - minor
+     - recomputed from the rounded core (4,486,695 um2, 55.82%)
+     - ``make utilization-check``
+   * - The reason for not sharing the lanes with the update pipes was false
+     - minor
+     - restated (see finding 14)
+     - ``backpressure`` run
+   * - "R and S lie on the latency path" against "R is not on the path"
+     - minor
+     - ``S`` is on the path and ``R`` leads it by eight cycles
+     - latency table
+   * - The clock-tree spread target of 0.25 ns lets a port register lie a
+       whole spread from the mean, outside sign-off's 0.17 ns window
+     - moderate
+     - the target holds every register within 2% of the period (0.17 ns)
+       of the mean, and the check reads the register furthest from it
+     - ``make clock-tree-check`` and sign-off's clocks check

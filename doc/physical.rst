@@ -198,38 +198,37 @@ sign-off times with 5% OCV early and late, so every path between the block and a
 neighbour loses about 10% of our insertion delay to OCV that no common path gives back.
 Release 1.0's rx_clk tree had 3.0 ns of insertion delay at the slow corner, which cost the
 chip 0.3 ns on each crossing, more than the whole 0.25 ns setup uncertainty of rx_clk.
-We hold that loss to 0.2 ns, so the targets at the slow corner are:
+We hold that loss to 0.2 ns. Sign-off holds the registers on port paths within 2% of the
+period of the mean arrival, and a register can lie a whole spread away from the mean, so
+we hold every register, not only those on port paths, to that window. The targets at the
+slow corner are:
 
-- rx_clk: at most 2.0 ns of insertion delay, the mean arrival at its registers, and at
-  most 0.25 ns between its earliest and latest register. Sign-off holds registers on port
-  paths within 2% of the period (0.17 ns) of the mean, and a spread of 0.25 ns keeps every
-  register within 0.125 ns of it, whichever register a port path ends on.
-- hclk: at most 1.0 ns and 0.1 ns. Its 468 registers sit in the band near the north edge.
+- rx_clk: a mean arrival at its registers of at most 2.0 ns, and no register more than
+  0.17 ns (2% of 8.51 ns) from that mean.
+- hclk: at most 1.0 ns, and no register more than 0.4 ns (2% of 20 ns) from the mean.
+  Its 468 registers sit in the band near the north edge.
 
 ``make clock-tree-check`` holds each sign-off run's clock lists to these targets.
 
 Release 1.0's tree was 34 levels deep. A trunk of 16 inverters ran from the west pin
-across the die with a cell every 151 um on the lower layers, whose resistance the tree
-builder prices, and the branches then used small buffers (sg13g2_buf_1 and buf_2) at
-about 120 ps a level. The tree of release 1.1:
+across the die with a cell every 151 um on the lower layers, and the branches then used
+small buffers (sg13g2_buf_1 and buf_2) at about 120 ps a level. The tree of release 1.1:
 
-- Root cell sg13g2_buf_16 at the pin, and up to 400 um between the trunk's cells.
+- Root cell sg13g2_buf_16 at the pin, and up to 800 um between the trunk's cells.
 - Trunk nets, the clock nets that reach no register or macro pin, routed on Metal4 and
   Metal5 only, away from the leaves and the logic on the lower layers. The tree builder
-  prices the trunk on those layers, with the platform's wire values for them, a quarter of
-  those for Metal2.
-- Inverters (inv_2 to inv_16) and buffers (buf_2 to buf_16) to choose from. With buffers
-  alone the builder kept to one family, and the tree came out 1 ns later.
-- Leaves of at most 8 registers, the kit's fan-out limit, within 80 um. A span of 50 um
-  needed 3,100 leaf cells and one of 120 um made the tree 0.6 ns later.
+  prices the trunk on those layers.
+- Cells of drive 4 and more, inverters and buffers (inv_4 to inv_16, buf_4 to buf_16).
+  With buffers alone the builder kept to one family, and the tree came out 1 ns later.
+- Leaves of at most 8 registers, the kit's fan-out limit, within 80 um.
 - The skew limit of the builder at 0.2 ns, so that it spends no skew on data paths.
 - The SRAM clock pins join the tree two levels above their read registers' leaf, as in
   release 1.0.
 
-At the tree step of release 1.1 the builder reports 1.90 to 1.96 ns to the rx_clk
-registers with 58 ps of skew, against 3.13 to 3.21 ns with buffers alone on the same
-placement. The routed trees have 2,449 cells of 35,667 um2 (2,362 and 87 for the two
-clocks), against 4,310 cells of 50,794 um2 in release 1.0.
+The settings were chosen on one placement of release 1.1 by routing each tree and reading
+the flow's own extraction (Ponokai-UBR run records, Release 1.1). Against the first
+settings tried (400 um, cells down to drive 2) the mean arrival fell from 2.40 to 1.67 ns
+there, at the same tree area.
 
 Pins
 ----

@@ -75,12 +75,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
 
 # CLOCK TREE
 # Leaves of at most 8 registers within 80 um, for the kit's fan-out limit of 8. The trunk runs
-# on Metal4 and Metal5 (FASTROUTE_TCL) with a sg13g2_buf_16 root and up to 400 um between its
-# cells. Inverters are listed with the buffers: a tree of buffers alone came out 1 ns later.
-# The physical notes derive the targets of 2.0 ns insertion and 0.25 ns skew.
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 80 -distance_between_buffers 400 \
+# on Metal4 and Metal5 (FASTROUTE_TCL) from a sg13g2_buf_16 root with up to 800 um between its
+# cells, which are drive 4 and larger: drive 2 and 1 cells, and 400 um, gave a tree 0.7 ns
+# later. The physical notes derive the targets.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 80 -distance_between_buffers 800 \
 	-root_buf sg13g2_buf_16 -max_skew 0.2 \
-	-buf_list "sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16"
+	-buf_list "sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16"
 export UBR_CLOCK_TRUNK_LAYERS = Metal4-Metal5
 export UBR_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export SKIP_CTS_REPAIR_TIMING = 1

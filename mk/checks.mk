@@ -115,9 +115,9 @@ clock-lead-check-selftest:
 	$(LEAD_CHECK) --self-test
 
 # CLOCK TREES
-# Insertion delay and skew of each tree at its registers, at the slow corner; the physical
-# notes derive the targets.
-TREE_LIMITS := rx_clk=2.0,0.25 hclk=1.0,0.1
+# Each tree's mean arrival at its registers and the register furthest from that mean, at the
+# slow corner, against the targets that the physical notes derive: 2% of the period from the mean.
+TREE_LIMITS := rx_clk=2.0,0.17 hclk=1.0,0.4
 TREE_CHECK = $(REPORTS_PY) tree --corner $(SLOW_CORNER) $(addprefix --limit ,$(TREE_LIMITS)) \
 	$(REPORT_DIR)/clock_summary.tsv
 

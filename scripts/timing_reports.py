@@ -375,22 +375,25 @@ def check_lead(path, corner, low, high):
 def check_tree(path, corner, limits):
     rows = [row for row in read_table(path, TREE_COLUMNS) if row["corner"] == corner and row["sinks"] == "registers"]
     over = []
-    for clock, (insertion_max, skew_max) in sorted(limits.items()):
+    for clock, (insertion_max, deviation_max) in sorted(limits.items()):
         found = [row for row in rows if row["clock"] == clock]
         if len(found) != 1:
             raise InputError(f"{path}: {len(found)} register rows of {clock} at {corner}, one expected")
         row = found[0]
-        mean = number(row["mean_ns"], f"{path}: {clock}")
-        skew = number(row["skew_ns"], f"{path}: {clock}")
+        where = f"{path}: {clock}"
+        low, mean, high = (number(row[key], where) for key in ("min_ns", "mean_ns", "max_ns"))
+        if not low <= mean <= high:
+            raise InputError(f"{where}: the mean {mean} lies outside {low} to {high}")
+        deviation = max(high - mean, mean - low)
         print(f"{clock:8s} {corner}  {row['count']} registers  insertion {mean:.3f} ns (limit {insertion_max:g})  "
-              f"skew {skew:.3f} ns (limit {skew_max:g})")
+              f"furthest from the mean {deviation:.3f} ns (limit {deviation_max:g})")
         if mean > insertion_max:
             over.append(f"{clock} insertion {mean:.3f} ns")
-        if skew > skew_max:
-            over.append(f"{clock} skew {skew:.3f} ns")
+        if deviation > deviation_max:
+            over.append(f"{clock} register {deviation:.3f} ns from the mean")
     if over:
         raise CheckFailed(f"clock tree over its targets at {corner}: " + ", ".join(over))
-    print(f"PASS: every clock tree within its insertion delay and skew targets at {corner}")
+    print(f"PASS: every clock tree within its insertion delay and spread targets at {corner}")
 
 
 # SELF-TESTS
@@ -452,7 +455,7 @@ def lead_self_test(args, work):
         ("no table", check_lead, (os.path.join(work, "none.tsv"), args.corner, args.min, args.max), 2)])
 
 
-def doctor_tree(path, clock, column, value, work, name):
+def doctor_tree(path, clock, values, work, name):
     rows = read_table(path, TREE_COLUMNS)
     header = list(rows[0].keys())
     doctored = os.path.join(work, name)
@@ -460,7 +463,7 @@ def doctor_tree(path, clock, column, value, work, name):
         file.write("\t".join(header) + "\n")
         for row in rows:
             if row["clock"] == clock and row["sinks"] == "registers":
-                row = dict(row, **{column: f"{value:.3f}"})
+                row = dict(row, **{column: f"{value:.3f}" for column, value in values.items()})
             file.write("\t".join(row[key] for key in header) + "\n")
     return doctored
 
@@ -468,12 +471,19 @@ def doctor_tree(path, clock, column, value, work, name):
 def tree_self_test(args, work):
     limits = tree_limits(args.limit)
     clock = sorted(limits)[0]
-    insertion_max, skew_max = limits[clock]
-    late = doctor_tree(args.table, clock, "mean_ns", insertion_max + 0.1, work, "late.tsv")
-    skewed = doctor_tree(args.table, clock, "skew_ns", skew_max + 0.1, work, "skewed.tsv")
-    return self_test("the tree check fails on a late tree and on a skewed one", [
+    insertion_max, deviation_max = limits[clock]
+    rows = [row for row in read_table(args.table, TREE_COLUMNS)
+            if row["clock"] == clock and row["corner"] == args.corner and row["sinks"] == "registers"]
+    if len(rows) != 1:
+        raise SystemExit(f"{args.table}: no register row of {clock} at {args.corner} to doctor")
+    low, mean, high = (number(rows[0][key], args.table) for key in ("min_ns", "mean_ns", "max_ns"))
+    shift = insertion_max + 0.1 - mean
+    late = doctor_tree(args.table, clock, {"min_ns": low + shift, "mean_ns": mean + shift, "max_ns": high + shift},
+                       work, "late.tsv")
+    spread = doctor_tree(args.table, clock, {"max_ns": mean + deviation_max + 0.1}, work, "spread.tsv")
+    return self_test("the tree check fails on a late tree and on a register far from the mean", [
         (f"{clock} insertion {insertion_max + 0.1:.3f} ns", check_tree, (late, args.corner, limits), 1),
-        (f"{clock} skew {skew_max + 0.1:.3f} ns", check_tree, (skewed, args.corner, limits), 1),
+        (f"{clock} register {deviation_max + 0.1:.3f} ns after the mean", check_tree, (spread, args.corner, limits), 1),
         ("no table", check_tree, (os.path.join(work, "none.tsv"), args.corner, limits), 2)])
 
 
@@ -482,7 +492,7 @@ def tree_limits(entries):
     for entry in entries:
         match = re.fullmatch(r"(\w+)=([0-9.]+),([0-9.]+)", entry)
         if not match:
-            raise SystemExit(f"--limit {entry}: expected CLOCK=INSERTION,SKEW in ns")
+            raise SystemExit(f"--limit {entry}: expected CLOCK=INSERTION,DEVIATION in ns")
         limits[match.group(1)] = (float(match.group(2)), float(match.group(3)))
     return limits
 
@@ -531,9 +541,9 @@ def main():
     command.add_argument("table")
     command = commands.add_parser("tree")
     command.add_argument("--corner", required=True)
-    command.add_argument("--limit", action="append", required=True, help="CLOCK=INSERTION,SKEW in ns")
+    command.add_argument("--limit", action="append", required=True, help="CLOCK=INSERTION,DEVIATION in ns: the mean arrival and the furthest register from it")
     command.add_argument("--self-test", action="store_true",
-                         help="check copies with a late and a skewed tree, which must fail")
+                         help="check copies with a late tree and a register far from the mean, which must fail")
     command.add_argument("table")
     args = parser.parse_args()
 
