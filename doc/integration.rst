@@ -248,11 +248,13 @@ Liberty, slow         ``ubr_slow_1p08V_125C.lib``  ``build/flow/views/base/ubr_s
 Liberty, typical      ``ubr_typ_1p20V_25C.lib``    ``build/flow/views/base/ubr_typ_1p20V_25C.lib``
 Liberty, fast         ``ubr_fast_1p32V_m40C.lib``  ``build/flow/views/base/ubr_fast_1p32V_m40C.lib``
 SPEF, each corner     ``ubr_<corner>.spef``        ``build/flow/views/base/ubr_<corner>.spef``
-SDC, func and shift   ``ubr_<mode>.sdc``           ``build/flow/views/base/ubr_<mode>.sdc``
+SDC, mode and corner  ``ubr_<mode>_<corner>.sdc``  ``build/flow/views/base/ubr_<mode>_<corner>.sdc``
 pin order             ``ubr.pinorder``             ``build/flow/views/base/ubr.pinorder``
 ====================  ===========================  =================================================
 
-The whole set takes about 75 s on four threads, 46 s of it in extraction.
+The whole set takes about 13 minutes on four threads, most of it in the twelve
+timing sessions behind the SDC views (65 to 95 s to write each view, 40 to 55 s
+to read it back) and 46 s in extraction.
 Session logs and run times go to ``build/flow/views_logs/<revision>/``.
 
 We write the views as follows.
@@ -288,13 +290,34 @@ We write the views as follows.
   sign-off's parasitics. The place-and-route tool's own extraction is not used,
   because it leaves out the resistance of the via cuts and made the fast
   model's clock-to-output arcs 34 to 119 ps early.
-- Each mode's SDC view sets ``::clock_tree_built`` and reads the files that
-  the revision's sign-off configuration lists, in that order. For the ECO
-  revision that is the mode's SDC followed by ``constraints/eco/ubr_eco.sdc``.
-  Copies of these files lie under ``constraints/`` with their own paths, so
-  that each finds the files it sources. The port constraints source the
-  sign-off command's helper for the mean clock arrival, so the SDC views are
-  read where that command is installed.
+- Each mode has one SDC view for each corner, and every view is a single
+  file that needs nothing beyond SDC and plain Tcl. It holds the files that
+  the revision's sign-off configuration lists for the mode, in that order and
+  with their comments (for the ECO revision the mode's SDC followed by
+  ``constraints/eco/ubr_eco.sdc``). Where the port constraints ask the
+  sign-off command's helper for the mean clock arrival, the view names the
+  register clock pin that the helper returned on the final layout at that
+  corner, followed by ``set_propagated_clock [all_clocks]``, which the helper
+  applied once the clock tree was built. The pins come from an OpenROAD
+  session for each mode and corner that reads the layout and the constraint
+  files with the helper, as sign-off does. The register nearest the mean
+  differs between corners, so one view cannot serve all three. Each Liberty
+  model is written with the func view of its corner.
+
+  The reference pins of the base layout of sign-off run 5 are the same in
+  both modes and equal those in sign-off's own timing sessions:
+
+  ===============  ===========================================  ===========================================
+  corner           ``rx_clk`` reference pin                     ``hclk`` reference pin
+  ===============  ===========================================  ===========================================
+  slow_1p08V_125C  ``u_egress.fifo_mem[15][56]$_DFFE_PP_/CLK``  ``u_ahb.u_h.cmd_set[97]$_DFFE_PP_/CLK``
+  typ_1p20V_25C    ``u_egress.fifo_mem[17][24]$_DFFE_PP_/CLK``  ``u_ahb.u_h.cmd_wdata[24]$_DFFE_PP_/CLK``
+  fast_1p32V_m40C  ``u_slope.u_vec.v_q[7][5]$_DFF_P_/CLK``      ``u_ahb.u_h.thresh_q[131]$_DFFE_PP1P_/CLK``
+  ===============  ===========================================  ===========================================
+
+  On the ECO layout ``rx_clk`` takes ``u_egress.fifo_mem[3][52]`` at slow
+  and ``u_egress.fifo_mem[2][45]`` at typical, and the other pins are those
+  of the base. Both agree with the ECO revision's sign-off.
 
 The target ends with ``make views-check``. It fails if a view is missing or
 empty, if a session log holds an error or an SDC query that matched nothing,
@@ -311,15 +334,34 @@ or if any of the following does not hold.
   the comparison.
 - Each SPEF carries its corner's ``C_UNIT``, and all three hold the same
   nets.
-- The SDC views read exactly the sign-off configuration's files, and every
-  sourced file is present.
+- Each SDC view was written from the sign-off configuration's files for its
+  mode and holds the reference pins that the helper returned. It sources no
+  file, calls nothing outside SDC and plain Tcl, and names neither
+  ``/opt/signoff`` nor any of the helper's procedures. No other SDC or Tcl
+  file lies in the views folder.
+- Each SDC view is read on its own at its corner, in a session that logs
+  every file it reads and refuses any outside the views folder, so the helper
+  cannot come in. The session must have read the view alone and left the
+  helper's procedures undefined. Its worst setup and hold slack at every port
+  must match, within 1 ps, those of the session that read the constraint
+  files with the helper. Both tables are kept in the logs folder
+  (``ports_<mode>_<corner>_constraints.tsv`` and ``ports_<mode>_<corner>_view.tsv``).
+  A port that is unused, held by case analysis or a clock source is written
+  as ``none`` in both. On the base layout of sign-off run 5 all 1626 port
+  rows (271 ports, two modes, three corners) match exactly, and 257 ports are
+  timed in each mode and corner.
 - The GDS has the single top cell ``ubr`` with its ten SRAMs.
 
 ``make views-selftest`` damages copies of the views (an empty GDS, a LEF
 without a pin, the slow and fast models swapped, an error in a log, the
-typical SPEF in place of the slow one, an SDC view without its last file)
-and must see the check fail on each. It also gives the model session a
-clock input with a slew and must see it stop.
+typical SPEF in place of the slow one) and must see the check fail on each.
+The SDC views are damaged too: the helper sourced again, a reference pin moved
+to another register, a call of the helper's ``at_mean_arrival``, a call of an
+undefined procedure, a view of the earlier form left in the folder, a missing
+port slack table, a table with a line it cannot read and a table with one
+slack 2 ps off. The first two are read again at the typical corner, and the
+moved pin must show in the port slacks. The target also gives the model
+session a clock input with a slew and must see it stop.
 
 Revisions
 ---------

@@ -89,17 +89,23 @@ VIEWS_SIGNOFF := signoff/$(TOP)$(if $(filter-out base,$(VARIANT)),_$(VARIANT)).t
 VIEWS_SETTINGS_eco := constraints/eco/$(TOP)_eco.sdc
 mode_sdc = constraints/$(TOP)_$(1).sdc $(VIEWS_SETTINGS_$(VARIANT))
 VIEWS_SDC_SOURCES := $(filter-out $(FLOW_SDC),$(CONSTRAINTS)) $(VIEWS_SETTINGS_$(VARIANT))
-VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+
+# Each mode has an SDC view for each corner, named by the pair (func_typ_1p20V_25C).
+VIEWS_PAIRS := $(foreach mode,$(VIEWS_MODES),$(addprefix $(mode)_,$(VIEWS_CORNERS)))
+pair_mode = $(firstword $(subst _, ,$(1)))
+pair_corner = $(patsubst $(call pair_mode,$(1))_%,%,$(1))
+VIEWS_SDC := $(foreach pair,$(VIEWS_PAIRS),$(VIEWS)/$(TOP)_$(pair).sdc)
 
 VIEWS_ABSTRACT := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v
 VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
-VIEWS_READS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_LOGS)/read_$(mode).log)
+VIEWS_READS := $(foreach pair,$(VIEWS_PAIRS),$(VIEWS_LOGS)/read_$(pair).log)
+VIEWS_PORT_SLACK := $(foreach pair,$(VIEWS_PAIRS),$(VIEWS_LOGS)/ports_$(pair)_constraints.tsv $(VIEWS_LOGS)/ports_$(pair)_view.tsv)
 VIEWS_ALL := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).def $(VIEWS_ABSTRACT) $(VIEWS_SPEF) $(VIEWS_SDC) \
-	$(VIEWS)/$(TOP).pinorder $(VIEWS_MODELS) $(VIEWS_READS)
+	$(VIEWS)/$(TOP).pinorder $(VIEWS_MODELS) $(VIEWS_READS) $(VIEWS_PORT_SLACK)
 
 # STAMPS
-VIEWS_STAMP_NAMES := gds def abstract spef sdc pinorder $(addprefix model_,$(VIEWS_CORNERS)) \
-	$(addprefix read_,$(VIEWS_MODES))
+VIEWS_STAMP_NAMES := gds def abstract spef $(addprefix sdc_,$(VIEWS_PAIRS)) pinorder $(addprefix model_,$(VIEWS_CORNERS)) \
+	$(addprefix read_,$(VIEWS_PAIRS))
 VIEWS_STAMPS := $(foreach name,$(VIEWS_STAMP_NAMES),$(STAMPS)/views_$(VARIANT)_$(name).md5)
 VIEWS_SESSION_INPUTS := $(VIEWS_ODB) tools/tools.mk
 $(eval $(call stamp,views_$(VARIANT)_gds,$(VIEWS_FROM)/6_final.gds,))
@@ -107,17 +113,22 @@ $(eval $(call stamp,views_$(VARIANT)_def,$(VIEWS_FROM)/6_final.def,))
 $(eval $(call stamp,views_$(VARIANT)_abstract,$(VIEWS_SESSION_INPUTS) scripts/views_abstract.tcl,))
 $(eval $(call stamp,views_$(VARIANT)_spef,$(VIEWS_FROM)/6_final.def $(VIEWS_LEFS) $(VIEWS_RCX_RULES) scripts/views_extract.tcl,\
 	$(foreach corner,$(VIEWS_CORNERS),$(corner) $(capacitance_scale_$(corner)))))
-$(eval $(call stamp,views_$(VARIANT)_sdc,$(VIEWS_SDC_SOURCES),$(foreach mode,$(VIEWS_MODES),$(mode) $(call mode_sdc,$(mode)))))
+VIEWS_ARRIVAL_HELPER := /opt/signoff/sdc.tcl
+views_timing_inputs = $(VIEWS_FROM)/6_final.def $(VIEWS_LEFS) $(call corner_liberty,$(1)) $(VIEWS)/$(TOP)_$(1).spef \
+	scripts/views_port_slack.tcl tools/tools.mk
+$(foreach pair,$(VIEWS_PAIRS),$(eval $(call stamp,views_$(VARIANT)_sdc_$(pair),\
+	$(call views_timing_inputs,$(call pair_corner,$(pair))) $(VIEWS_SDC_SOURCES) $(VIEWS_ARRIVAL_HELPER) \
+	scripts/views_sdc_resolve.tcl,$(call mode_sdc,$(call pair_mode,$(pair))))))
 $(eval $(call stamp,views_$(VARIANT)_pinorder,flow/$(TOP).pinorder,))
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call stamp,views_$(VARIANT)_model_$(corner),\
 	$(VIEWS_SESSION_INPUTS) $(call corner_liberty,$(corner)) $(VIEWS)/$(TOP)_$(corner).spef \
 	$(VIEWS_SDC) $(VIEWS_SDC_SOURCES) scripts/views_model.tcl,)))
-$(foreach mode,$(VIEWS_MODES),$(eval $(call stamp,views_$(VARIANT)_read_$(mode),\
-	$(VIEWS_SESSION_INPUTS) $(call corner_liberty,$(VIEWS_NOMINAL)) $(VIEWS_NOMINAL_SPEF) \
-	$(VIEWS_SDC) $(VIEWS_SDC_SOURCES) scripts/views_sdc.tcl,)))
+$(foreach pair,$(VIEWS_PAIRS),$(eval $(call stamp,views_$(VARIANT)_read_$(pair),\
+	$(call views_timing_inputs,$(call pair_corner,$(pair))) $(VIEWS)/$(TOP)_$(pair).sdc scripts/views_sdc.tcl,)))
 
 # The stamps of the sessions that read other views are taken once those views are written.
 $(VIEWS_STAMPS): | views-inputs
+$(filter $(STAMPS)/views_$(VARIANT)_sdc_%,$(VIEWS_STAMPS)): | $(VIEWS_SPEF)
 $(filter $(STAMPS)/views_$(VARIANT)_model_% $(STAMPS)/views_$(VARIANT)_read_%,$(VIEWS_STAMPS)): | $(VIEWS_SPEF) $(VIEWS_SDC)
 
 .PHONY: views views-inputs views-check views-selftest
@@ -166,16 +177,28 @@ $(VIEWS_SPEF) &: $(STAMPS)/views_$(VARIANT)_spef.md5
 	echo "views corner SPEF: $$(( $$(date +%s) - start )) s" | tee $(VIEWS_LOGS)/spef_time.txt
 
 # SDC
-# The constraint files keep their paths below the views, so that each finds the files it sources.
-$(VIEWS_SDC) &: $(STAMPS)/views_$(VARIANT)_sdc.md5
-	rm -rf $(VIEWS)/constraints
-	cp --parents $(VIEWS_SDC_SOURCES) $(VIEWS)/
-	@$(foreach mode,$(VIEWS_MODES),{ \
-		echo '# Written by make views: mode $(mode) of revision $(VARIANT), as sign-off reads it.'; \
-		echo '# The layout has its clock tree, so port budgets count from the mean clock arrival.'; \
-		echo 'set ::clock_tree_built 1'; \
-		$(foreach file,$(call mode_sdc,$(mode)),echo 'source [file join [file dirname [info script]] $(file)]';) \
-	} > $(VIEWS)/$(TOP)_$(mode).sdc;)
+# Each mode has a view for each corner, because the register nearest the mean clock arrival
+# differs from corner to corner. A session reads the layout with the mode's constraint files and
+# the sign-off helper, as sign-off does, and writes the view as one file with the helper's
+# answers written out.
+# These sessions run in OpenROAD, which sign-off runs, because the place-and-route tool's copy of
+# the helper picks other registers (at typical a u_lane flop for rx_clk, where sign-off has
+# u_egress.fifo_mem[17][24]). OpenROAD reads the layout as LEF and DEF.
+# The earlier views, which sourced copies of the constraint files, are removed.
+VIEWS_TIMING_SESSION = openroad -exit -no_init -threads $(TOOL_THREADS)
+views_timing_layout = UBR_LEFS="$(VIEWS_LEFS)" UBR_DEF=$(abspath $(VIEWS_FROM)/6_final.def) \
+	UBR_LIBERTY="$(call corner_liberty,$(1))" UBR_SPEF=$(abspath $(VIEWS)/$(TOP)_$(1).spef)
+
+$(VIEWS)/$(TOP)_%.sdc $(VIEWS_LOGS)/ports_%_constraints.tsv: $(STAMPS)/views_$(VARIANT)_sdc_%.md5
+	@rm -rf $(VIEWS)/constraints $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+	@start=$$(date +%s); \
+	$(call views_timing_layout,$(call pair_corner,$*)) UBR_CONSTRAINTS="$(call mode_sdc,$(call pair_mode,$*))" \
+	UBR_ARRIVAL_HELPER=$(VIEWS_ARRIVAL_HELPER) UBR_MODE=$(call pair_mode,$*) UBR_REVISION=$(VARIANT) \
+	UBR_CORNER=$(call pair_corner,$*) UBR_VIEW=$(abspath $(VIEWS)/$(TOP)_$*.sdc) \
+	UBR_PORT_SLACK=$(abspath $(VIEWS_LOGS)/ports_$*_constraints.tsv) \
+	$(VIEWS_TIMING_SESSION) scripts/views_sdc_resolve.tcl > $(VIEWS_LOGS)/resolve_$*.log 2>&1 || \
+		{ tail -20 $(VIEWS_LOGS)/resolve_$*.log; exit 1; }; \
+	echo "views sdc $*: $$(( $$(date +%s) - start )) s" | tee $(VIEWS_LOGS)/resolve_$*_time.txt
 
 # TIMING MODELS
 # One session a corner, with only that corner's libraries and SPEF: with several corners
@@ -183,16 +206,18 @@ $(VIEWS_SDC) &: $(STAMPS)/views_$(VARIANT)_sdc.md5
 $(VIEWS_MODELS): $(VIEWS)/$(TOP)_%.lib: $(STAMPS)/views_$(VARIANT)_model_%.md5
 	@start=$$(date +%s); \
 	UBR_ODB=$(VIEWS_ODB) UBR_LIBERTY="$(call corner_liberty,$*)" UBR_SPEF=$(abspath $(VIEWS)/$(TOP)_$*.spef) \
-	UBR_SDC=$(abspath $(VIEWS)/$(TOP)_func.sdc) UBR_LIBRARY=$(TOP)_$* UBR_MODEL=$(abspath $@) \
+	UBR_SDC=$(abspath $(VIEWS)/$(TOP)_func_$*.sdc) UBR_LIBRARY=$(TOP)_$* UBR_MODEL=$(abspath $@) \
 	$(VIEWS_SESSION) scripts/views_model.tcl > $(VIEWS_LOGS)/model_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/model_$*.log; exit 1; }; \
 	echo "views model $*: $$(( $$(date +%s) - start )) s" | tee $(VIEWS_LOGS)/model_$*_time.txt
 
-# Each mode's SDC view is read on the final layout at the typical corner.
-$(VIEWS_READS): $(VIEWS_LOGS)/read_%.log: $(STAMPS)/views_$(VARIANT)_read_%.md5
+# Each SDC view is read on its own at its corner, where the helper cannot be read, and gives
+# the table of port slacks that the check holds to the one of the constraint files.
+$(VIEWS_LOGS)/read_%.log $(VIEWS_LOGS)/ports_%_view.tsv: $(STAMPS)/views_$(VARIANT)_read_%.md5
 	@start=$$(date +%s); \
-	UBR_ODB=$(VIEWS_ODB) UBR_LIBERTY="$(call corner_liberty,$(VIEWS_NOMINAL))" UBR_SPEF=$(abspath $(VIEWS_NOMINAL_SPEF)) \
-	UBR_SDC=$(abspath $(VIEWS)/$(TOP)_$*.sdc) $(VIEWS_SESSION) scripts/views_sdc.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }; \
-	mv $@.tmp $@; \
+	$(call views_timing_layout,$(call pair_corner,$*)) UBR_SDC=$(abspath $(VIEWS)/$(TOP)_$*.sdc) \
+	UBR_PORT_SLACK=$(abspath $(VIEWS_LOGS)/ports_$*_view.tsv) $(VIEWS_TIMING_SESSION) scripts/views_sdc.tcl \
+		> $(VIEWS_LOGS)/read_$*.log.tmp 2>&1 || { tail -20 $(VIEWS_LOGS)/read_$*.log.tmp; exit 1; }; \
+	mv $(VIEWS_LOGS)/read_$*.log.tmp $(VIEWS_LOGS)/read_$*.log; \
 	echo "views read $*: $$(( $$(date +%s) - start )) s" | tee $(VIEWS_LOGS)/read_$*_time.txt
 
 # CHECKS
@@ -204,13 +229,14 @@ views-check:
 	$(VIEWS_CHECK)
 
 # The checks must fail on damaged copies of the views, and the model session on an input
-# that keeps a driven edge.
+# that keeps a driven edge. Damaged SDC views are read again at the typical corner.
 VIEWS_SELFTEST := $(BUILD)/views_selftest/$(VARIANT)
 views-selftest: $(VIEWS_ALL)
-	$(VIEWS_CHECK) --self-test $(VIEWS_SELFTEST)
+	$(VIEWS_CHECK) --self-test $(VIEWS_SELFTEST) --corner-session $(VIEWS_NOMINAL) \
+		'$(call views_timing_layout,$(VIEWS_NOMINAL)) $(VIEWS_TIMING_SESSION) scripts/views_sdc.tcl'
 	echo 'set_input_transition 0.1 [get_ports hclk]' > $(VIEWS_SELFTEST)/driven_clock.sdc
 	@if UBR_ODB=$(VIEWS_ODB) UBR_LIBERTY="$(call corner_liberty,$(VIEWS_NOMINAL))" UBR_SPEF=$(abspath $(VIEWS_NOMINAL_SPEF)) \
-		UBR_SDC="$(abspath $(VIEWS)/$(TOP)_func.sdc $(VIEWS_SELFTEST)/driven_clock.sdc)" UBR_LIBRARY=selftest \
+		UBR_SDC="$(abspath $(VIEWS)/$(TOP)_func_$(VIEWS_NOMINAL).sdc $(VIEWS_SELFTEST)/driven_clock.sdc)" UBR_LIBRARY=selftest \
 		UBR_MODEL=$(abspath $(VIEWS_SELFTEST)/driven_clock.lib) $(VIEWS_SESSION) scripts/views_model.tcl \
 		> $(VIEWS_SELFTEST)/driven_clock.log 2>&1; then \
 		echo "self-test FAILED: the model session took a driven clock input"; exit 1; \
