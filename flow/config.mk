@@ -74,11 +74,11 @@ export UBR_SYNC_FIRST_STAGE = *sync_stage1_q*
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
 
 # CLOCK TREE
-# Leaves of at most 8 registers within 80 um, for the kit's fan-out limit of 8. The trunk runs
+# Leaves of at most 8 registers within 60 um, for the kit's fan-out limit of 8. The trunk runs
 # on Metal4 and Metal5 (FASTROUTE_TCL) from a sg13g2_buf_16 root with up to 800 um between its
 # cells, which are drive 4 and larger: drive 2 and 1 cells, and 400 um, gave a tree 0.7 ns
 # later. The physical notes derive the targets.
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 80 -distance_between_buffers 800 \
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 800 \
 	-root_buf sg13g2_buf_16 -max_skew 0.2 \
 	-buf_list "sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16"
 export UBR_CLOCK_TRUNK_LAYERS = Metal4-Metal5
@@ -87,6 +87,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_sram_clocks.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export UBR_SRAM_CLOCK_LEVELS = 2
+export UBR_CLOCK_MAX_FANOUT = 8
 export UBR_SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export HOLD_SLACK_MARGIN = 0.1
 # Repair aims 20% under the slew and load limits, so that extraction after routing stays within them.

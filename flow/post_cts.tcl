@@ -1,9 +1,9 @@
 set block [ord::get_db_block]
 
 # SRAM CLOCK LEAD
-# Each SRAM clock pin joins the tree UBR_SRAM_CLOCK_LEVELS buffer levels above the leaf net
-# of the registers that take its read data, so that it is clocked ahead of them and the read
-# path gains that time. Hold into its inputs is repaired below.
+# Each SRAM clock pin joins the tree up to UBR_SRAM_CLOCK_LEVELS buffer levels above the leaf
+# net of the registers that take its read data, so that it is clocked ahead of them and the
+# read path gains that time. Hold into its inputs is repaired below.
 proc tree_driver_input {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] eq "OUTPUT"} {
@@ -55,11 +55,21 @@ foreach entry $::ubr_sram_clocks {
     if {$leaf eq ""} {
         utl::error FLW 931 "$name: no register found on its read data"
     }
-    set target $leaf
-    for {set level 0} {$level < $::env(UBR_SRAM_CLOCK_LEVELS)} {incr level} {
-        set parent [tree_driver_input $target]
+    # The highest net within UBR_SRAM_CLOCK_LEVELS above the leaf that still has room for one
+    # more load under the kit's fan-out limit; never the leaf itself.
+    set target ""
+    set net $leaf
+    for {set level 1} {$level <= $::env(UBR_SRAM_CLOCK_LEVELS)} {incr level} {
+        set parent [tree_driver_input $net]
         if {$parent eq "" || [$parent getName] eq $root_name} break
-        set target $parent
+        set net $parent
+        if {[llength [$net getITerms]] - 1 < $::env(UBR_CLOCK_MAX_FANOUT)} {
+            set target $net
+            set joined $level
+        }
+    }
+    if {$target eq ""} {
+        utl::error FLW 933 "$name: no tree net above [$leaf getName] has room for its clock pin"
     }
     $clock_pin disconnect
     $clock_pin connect $target
@@ -69,7 +79,7 @@ foreach entry $::ubr_sram_clocks {
     set short [string map {. _} [string range $name 0 [string last .u_macro $name]-1]]
     insert_buffer -buffer_cell $::env(UBR_SRAM_CLOCK_BUFFER) -load_pins [get_pins $name/A_CLK] \
         -buffer_name ${short}_clock_buffer -net_name ${short}_clock
-    utl::info FLW 932 "$name clock pin joins [$target getName] through its own buffer, $level levels above [$leaf getName]"
+    utl::info FLW 932 "$name clock pin joins [$target getName] through its own buffer, $joined levels above [$leaf getName]"
 }
 
 # CONSTRAINTS AFTER THE TREE

@@ -18,3 +18,11 @@ eco-1,9bf9f4c,whole sign-off of the ECO on route-5,+0.347,0,+0.061 (fast at 60 p
 release-1.0,f6f4815,make -k signoff --release from an empty clone: both revisions,+0.347 (both),0,+0.019 (base fast at 40 ps); +0.061 (ECO fast at 60 ps),5 (after placement),0,1935959 / 1940938,"SIGNOFF PASS ubr and ubr_eco under the release bars; own checks and views pass; 57 minutes"
 drc-extra-base,570225c,kit's extra DRC rules on the base GDS (identical to release-1.0),,,,,0,,"862 rules in 2 h 6 min on one core, no marker"
 drc-extra-eco,9bf9f4c,kit's extra DRC rules on the ECO GDS (identical to release-1.0),,,,,0,,"862 rules in 2 h 27 min on one core, no marker"
+area-1.0,f6f4815,make area-breakdown on route-5,,,,,,1935959,"flops 39.6%, CORDIC rows 20.2%, multipliers and squares 19.7%; tracking CORDIC 113,643 um2"
+synth-high,6af7363 working tree,synthesis at high effort of release 1.0's RTL,+0.04 (estimate),,,,,1590672,"26,061 um2 less than medium effort; max effort kept the high build"
+cts-trial-1,working tree before ea22503,tree and route on route-5's placement,+0.692,0,+0.013 (fast),,,1919457,"trunk on Metal4-Metal5, 400 um, buf_16 root: tree cells 42,305 against 50,702 um2, 743 hold buffers against 1,080; slack and electrical pass"
+route-6a,working tree before 11f0a82,GDS with the iterated tracking CORDIC,+0.802,0,+0.048 (fast),,,1818461,"slack and electrical pass (sign-off --only on this layout)"
+route-6,0614092,GDS with both RTL changes,+0.322,0,+0.016 (fast),2 (after placement),,1730049,"core 2679 x 1675 um, die 4,515,026 um2; 6 u_lss A_DOUT pins at 77 to 226 fF"
+signoff-6,0614092,whole sign-off of route-6,+0.322,0,+0.016 (fast),2 (after placement),0,1730049,"fails: electrical (u_lss read-data pins), mutants 25 of 30; rtl, equiv, gatesim, DRC, LVS, IR pass"
+route-7,working tree before 01fdc23,GDS with SRAM output cells at their pins,+0.569,0,+0.036 (fast),,,1736731,"electrical passes; rx_clk at 2.664 ns mean and 0.349 ns spread at slow (clock lists)"
+cts-trials-7,working tree before 2216549,"trees A to E on route-7's placement, routed",,,,,,1737226 to 1755849,"flow extraction, mean rx_clk arrival: 800 um drive 8+ 1.45 ns; 600 um drive 8+ 1.52; 800 um drive 4+ 1.67; 400 um drive 4+ 1.96; 250 um 2.78 (tree step); chosen 800 um drive 4+ at 34,448 um2 of tree"
