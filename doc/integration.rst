@@ -59,23 +59,26 @@ neighbours' registers and the block's see the same mean edge. The insertion
 delays of the routed block, from the clock pin to the registers' and the
 SRAMs' clock pins in functional mode, are below (ns, propagated with the
 sign-off parasitics, half-way between the early and late arrival, from the
-base of run release-1.0). The ECO revision has the same tree, and its figures
-lie within 3 ps of these.
+base of sign-off run signoff-9, whose layout release-1.1 rebuilds). The ECO
+revision has the same tree. Release 1.0's tree was later (3.016 ns mean at
+the slow corner, 0.477 ns spread), so the chip's tree must be balanced again
+for release 1.1. The physical notes derive the targets of 2.0 ns and of
+0.17 ns from the mean (Ponokai-UBR physical design, Clock tree).
 
 ==========  =======  =====================  =====================  =====
 clock       corner   registers              SRAM clock pins        skew
                      min / mean / max       min / mean / max
 ==========  =======  =====================  =====================  =====
-``rx_clk``  slow     2.909 / 3.016 / 3.386  2.753 / 2.992 / 3.119  0.477
-``rx_clk``  typical  1.821 / 1.902 / 2.103  1.726 / 1.863 / 1.938  0.282
-``rx_clk``  fast     1.234 / 1.291 / 1.394  1.171 / 1.247 / 1.287  0.161
-``hclk``    slow     0.684 / 0.693 / 0.703  none                   0.019
-``hclk``    typical  0.449 / 0.457 / 0.467  none                   0.018
-``hclk``    fast     0.319 / 0.328 / 0.338  none                   0.019
+``rx_clk``  slow     1.900 / 1.973 / 2.058  1.691 / 1.821 / 1.980  0.158
+``rx_clk``  typical  1.176 / 1.248 / 1.314  1.065 / 1.156 / 1.253  0.138
+``rx_clk``  fast     0.771 / 0.837 / 0.904  0.711 / 0.779 / 0.857  0.133
+``hclk``    slow     0.891 / 0.898 / 0.904  none                   0.013
+``hclk``    typical  0.601 / 0.606 / 0.611  none                   0.010
+``hclk``    fast     0.434 / 0.438 / 0.444  none                   0.010
 ==========  =======  =====================  =====================  =====
 
 The skew column is the spread of the registers' arrivals. The rx_clk tree
-has 11,565 register sinks and the ten SRAM clock pins, the hclk tree 468
+has 10,902 register sinks and the ten SRAM clock pins, the hclk tree 468
 register sinks. ``make timing-lists`` writes these figures for a sign-off run
 (``clock_summary.tsv``).
 

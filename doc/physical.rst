@@ -220,15 +220,22 @@ small buffers (sg13g2_buf_1 and buf_2) at about 120 ps a level. The tree of rele
   prices the trunk on those layers.
 - Cells of drive 4 and more, inverters and buffers (inv_4 to inv_16, buf_4 to buf_16).
   With buffers alone the builder kept to one family, and the tree came out 1 ns later.
-- Leaves of at most 8 registers, the kit's fan-out limit, within 80 um.
+- Leaves of at most 8 registers, the kit's fan-out limit, within 60 um. Within 80 um,
+  32 registers of the east node-table pairs and the update pipes came up to 0.198 ns
+  after the mean.
 - The skew limit of the builder at 0.2 ns, so that it spends no skew on data paths.
-- The SRAM clock pins join the tree two levels above their read registers' leaf, as in
-  release 1.0.
+- Each SRAM clock pin joins the highest tree net, up to two levels above its read
+  registers' leaf, that has room for one more load under the fan-out limit of 8. Two
+  levels up, as in release 1.0, two nets reached fan-outs of 10 and 11.
 
 The settings were chosen on one placement of release 1.1 by routing each tree and reading
 the flow's own extraction (Ponokai-UBR run records, Release 1.1). Against the first
-settings tried (400 um, cells down to drive 2) the mean arrival fell from 2.40 to 1.67 ns
-there, at the same tree area.
+settings tried (400 um, cells down to drive 2) the mean arrival fell from 2.40 to 1.70 ns
+there. At sign-off (run signoff-9) the rx_clk registers see 1.973 ns on average at the slow
+corner, the furthest 0.085 ns from it and 0.158 ns between the earliest and the latest,
+against 3.016 ns and 0.477 ns in release 1.0. hclk reaches its registers at 0.898 ns. The
+trees take 2,672 cells of 38,736 um2, and the SRAM clock pins lead their bank registers by
+0.002 to 0.301 ns.
 
 Pins
 ----

@@ -594,8 +594,9 @@ Floorplan and clocking
 The physical design notes (Ponokai-UBR physical design) derive the outline,
 the channels, the grid and the pins. In short:
 
-- The core is 2776 x 1735 um (1.60:1), sized from the synthesized area so
-  that the placed cells fill 56% of the core less the macros.
+- The core is 2679.36 x 1674.54 um (1.60:1) in revision 1.1 (2776 x 1735 um
+  in release 1.0), sized from the synthesized area so that the placed cells
+  fill 56% of the core less the macros.
 - Two macro stacks stand flush with the south edge and with the west and
   east edges. From the south, each holds a bank pair facing an 80 um channel,
   the next pair standing back to back with it and facing the next channel,
@@ -615,18 +616,22 @@ the channels, the grid and the pins. In short:
   its TopMetal2 straps cross ours, one strap for each net every 100 um,
   running east to west, VDD at 25 um above the block's origin and VSS 50 um
   above VDD.
-- The clock trees are built with clusters of at most 8 sinks. The SRAM clock
-  pins join the rx_clk tree two buffer levels above the leaf net of the
-  registers that take their read data, each through a buffer of its own.
+- The clock trees are built with clusters of at most 8 sinks within 60 um,
+  and a trunk on Metal4 and Metal5. The SRAM clock pins join the rx_clk tree
+  up to two buffer levels above the leaf net of the registers that take their
+  read data, each through a buffer of its own, on the highest net that stays
+  within the fan-out limit of 8.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit a03104c, the last change that a sign-off run
-asked for (the test-mode gate on the rx reset-state synchronizer). The
-layout built from it has a core of 2776.32 x 1735.02 um and a die of
-2781.12 x 1742.58 um, with the routed cells at 56.45% of the core less the
-macros (sign-off run 5). A later RTL change needs a reason from a report, a review or a
+Release 1.0's RTL was frozen at commit a03104c. Revision 1.1's RTL is frozen
+at commit 8698ee8, after the area recovery (Revision 1.1) and the probe
+unit's spacing assertion that its review asked for. Trial synthesis of that
+RTL counts 104,257 cells, 11,370 of them registers, against 118,209 and
+12,033 for release 1.0 (Ponokai-UBR run records, Release 1.1). The layout
+built from it has a core of 2679.36 x 1674.54 um and a die of 2684.16 x
+1682.10 um. A later RTL change needs a reason from a report, a review or a
 failing test.
 
 Test

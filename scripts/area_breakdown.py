@@ -33,6 +33,7 @@ LOGIC_CLASSES = [
     ("multipliers and squares", [
         "u_probe.power_beat", "u_probe.r_even_*", "u_probe.r_odd_*",
         "u_slope.c_inner_*", "u_slope.c_outer_*",
+        "u_probe.product_?",                                          # shared products of C and R (release 1.1)
         "u_slope.ramp_base_*", "u_slope.rot_angle_*",                 # products with phi
         "u_coef.g_pipe[*].u_pipe.product_*", "u_coef.g_pipe[*].u_pipe.weighted_*",
         "u_coef.g_pipe[*].u_pipe.m",                                  # squared magnitude of G1
@@ -43,6 +44,7 @@ LOGIC_CLASSES = [
     ("CORDIC rows", ["*.u_vec.*", "*.u_rot.*", "*.u_rot_even.*", "*.u_rot_odd.*"]),
     ("adders, compares and accumulators", [
         "*_sum*", "u_track.sum_?", "u_coef.s_i", "u_coef.s_q",
+        "u_probe.sum_?", "u_slope.ramp_next",                         # shared sum and ramp accumulator (release 1.1)
         "u_probe.h_q", "u_probe.est_data",                            # sign flips and the probe-B average
         "u_coef.g_pipe[*].u_pipe.l",                                  # ten threshold compares
         "u_coef.g_pipe[*].u_pipe.h2_?", "u_coef.g_pipe[*].u_pipe.g1_?", "u_coef.g_pipe[*].u_pipe.g1_q_negated",
