@@ -307,20 +307,20 @@ We write the views as follows.
   differs between corners, so one view cannot serve all three. Each Liberty
   model is written with the func view of its corner.
 
-  The reference pins of the base layout of sign-off run 5 are the same in
-  both modes and equal those in sign-off's own timing sessions:
+  The reference pins of the base layout of release 1.1 (route-9) are the
+  same in both modes and equal those in sign-off's own timing sessions:
 
   ===============  ===========================================  ===========================================
   corner           ``rx_clk`` reference pin                     ``hclk`` reference pin
   ===============  ===========================================  ===========================================
-  slow_1p08V_125C  ``u_egress.fifo_mem[15][56]$_DFFE_PP_/CLK``  ``u_ahb.u_h.cmd_set[97]$_DFFE_PP_/CLK``
-  typ_1p20V_25C    ``u_egress.fifo_mem[17][24]$_DFFE_PP_/CLK``  ``u_ahb.u_h.cmd_wdata[24]$_DFFE_PP_/CLK``
-  fast_1p32V_m40C  ``u_slope.u_vec.v_q[7][5]$_DFF_P_/CLK``      ``u_ahb.u_h.thresh_q[131]$_DFFE_PP1P_/CLK``
+  slow_1p08V_125C  ``u_track.vec_y[9]$_DFFE_PP_/CLK``           ``u_ahb.u_h.thresh_q[116]$_DFFE_PP1P_/CLK``
+  typ_1p20V_25C    ``u_slope.u_vec.z_q[1][0]$_DFF_P_/CLK``      ``u_ahb.u_h.ahb_hresp$_DFF_PP0_/CLK``
+  fast_1p32V_m40C  ``u_egress.fifo_mem[20][7]$_DFFE_PP_/CLK``   ``u_ahb.u_h.ahb_hreadyout$_DFF_PP1_/CLK``
   ===============  ===========================================  ===========================================
 
-  On the ECO layout ``rx_clk`` takes ``u_egress.fifo_mem[3][52]`` at slow
-  and ``u_egress.fifo_mem[2][45]`` at typical, and the other pins are those
-  of the base. Both agree with the ECO revision's sign-off.
+  On the ECO layout, whose rerouted nets change the extraction a little, the
+  helper can pick other registers; the ECO's views name the pins that its own
+  sessions find.
 
 The target ends with ``make views-check``. It fails if a view is missing or
 empty, if a session log holds an error or an SDC query that matched nothing,

@@ -26,3 +26,7 @@ route-6,0614092,GDS with both RTL changes,+0.322,0,+0.016 (fast),2 (after placem
 signoff-6,0614092,whole sign-off of route-6,+0.322,0,+0.016 (fast),2 (after placement),0,1730049,"fails: electrical (u_lss read-data pins), mutants 25 of 30; rtl, equiv, gatesim, DRC, LVS, IR pass"
 route-7,working tree before 01fdc23,GDS with SRAM output cells at their pins,+0.569,0,+0.036 (fast),,,1736731,"electrical passes; rx_clk at 2.664 ns mean and 0.349 ns spread at slow (clock lists)"
 cts-trials-7,working tree before 2216549,"trees A to E on route-7's placement, routed",,,,,,1737226 to 1755849,"flow extraction, mean rx_clk arrival: 800 um drive 8+ 1.45 ns; 600 um drive 8+ 1.52; 800 um drive 4+ 1.67; 400 um drive 4+ 1.96; 250 um 2.78 (tree step); chosen 800 um drive 4+ at 34,448 um2 of tree"
+route-8,2216549,GDS: leaves within 80 um,+0.506,0,+0.055 (fast),,,1737226,"rx_clk 1.907 ns mean at slow, a register 0.198 ns after it (target 0.17)"
+signoff-8,2216549,whole sign-off of route-8,+0.506,0,+0.055 (fast),,0,1737226,"all judged checks pass but mutants (25 of 30, locked testbench); ECO round: 466 cells added, 0 moved"
+route-9,e0ccb2e,GDS: leaves within 60 um; SRAM clock pins on nets with room,+0.676,0,+0.023 (fast),,,1745324,"rx_clk 1.973 ns mean, furthest register 0.085 ns; SRAM leads +0.002 to +0.301 ns"
+signoff-9,e0ccb2e,whole sign-off of route-9 (--record),+0.676,0,+0.023 (fast),,0,1745324,"SIGNOFF OPEN ubr: only mutants open (25 of 30 with the locked testbench); 93.5 mW, die 4,515,026 um2"

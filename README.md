@@ -14,77 +14,86 @@ grade and an ECO for the outdoor-cabinet stepping (60 ps of hold margin, a
 
 ![routed layout](runs/ubr_layout.png)
 
-The routed base revision, 2776 x 1735 um core (run route-5; the release
-run rebuilt the same layout).
+The routed base revision of release 1.1, 2679 x 1675 um core (run route-9;
+the release run rebuilds the same layout).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit f6f4815. One `make -k signoff SIGNOFF_FLAGS=--release`
-from a fresh clone with an empty build folder built both revisions to GDS
-and gave SIGNOFF PASS under the release bars for each, with nothing open, and
-the project's own checks passed (run release-1.0, record in
-`runs/release_1_0.rst`). Both revisions are signed off.
+| release | commit | what | how to build |
+|---|---|---|---|
+| 1.0 | f6f4815 | first hand-off, both revisions signed off (runs/release_1_0.rst) | `git checkout f6f4815`, then `make -k signoff SIGNOFF_FLAGS=--release` |
+| 1.1 | this commit (release run under way) | area recovery: 9.8% less cell area, 6.8% smaller die, same function | `make -k signoff SIGNOFF_FLAGS=--release` |
+
+Release 1.1 recovers standard-cell area without a change of function
+(Ponokai-UBR specification, Revision 1.1): the tracker's error angle comes
+from an iterated vectoring CORDIC, C and R share one set of conjugate
+products and one sum, the ramp angle is accumulated, synthesis runs at high
+effort, and the clock tree is planned for the smaller outline.
 
 ## Targets and results
 
-Every figure is from run release-1.0 on commit f6f4815, sign-off runs
-`build/signoff/ubr` (base) and `build/signoff/ubr_eco` (ECO), and their
-own-check reports, unless the run column says otherwise.
+Every release 1.1 figure is from sign-off runs signoff-9 and eco-9 on the
+layouts of route-9 (commit e0ccb2e) and their own-check reports; the release
+run of this commit rebuilds those layouts. Release 1.0's
+figures are from run release-1.0 on commit f6f4815.
 
-| target | specification | base | ECO |
-|---|---|---|---|
-| rx_clk setup, slow corner | 8.51 ns, 0.25 ns uncertainty, 5% OCV | +0.347 ns | +0.347 ns |
-| hold, every corner and mode | 40 ps (base), 60 ps (ECO) uncertainty | +0.019 ns (fast) | +0.061 ns (fast) |
-| hclk and shift mode | 20 ns, 0.6 ns uncertainty; 50 ns | met; shift setup +2.92 ns | met; shift setup +2.92 ns |
-| max transition on core nets | 1.2 ns (base), 0.8 ns (ECO) | 0.884 ns | 0.749 ns |
-| port budgets | west 3.4 ns, offset 3.4 ns, east 3.8 ns, AHB 11 ns | met (sdc, constrained, clocks) | met |
-| port skew, slow corner | sign-off's bar | 0.054 ns rx_clk, 0.010 ns hclk | same tree |
-| utilization | 56% | 56.45% | 56.6% |
-| outline | rectangle near 1.6:1, die at most 4,874,000 um2 | 2776 x 1735 um core, die 4,846,324 um2 | frozen, same |
-| pins | stream in and offset west, stream out east, AHB north, none south | floorplan check and views check pass | frozen, same |
-| layers | signals Metal1 to Metal5, grid on TopMetal1, TopMetal2 free | routing and floorplan checks pass | same |
-| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.055% at 102.6 mW | 0.056% at 102.7 mW |
-| update latency | at most 280 cycles, worst case over the traffic conditions | 279 cycles | same RTL |
-| symbol rate | at most 240 cycles a symbol | 240 cycles | same RTL |
-| DRC, LVS, antennas | no marker | pass | pass |
-| cell count | about 32,000 estimated; at most 236,000 after trial synthesis | 114,717 logic cells | 114,717 plus 685 added |
-| hold cells | under 10% of the cell area after the ECO | 0.90% | 1.15% |
-| cells moved by the ECO | at most 2% of placed cells | | 1 of 135,020 (0.001%) |
-| frozen by the ECO | outline, pins, macros, clock tree, grid, flops, logic | | frozen check passes; no macro moved |
+| target | specification | base 1.1 | ECO 1.1 | base 1.0 | ECO 1.0 |
+|---|---|---|---|---|---|
+| cell area | at most 1,820,000 um2 (1.1) | 1,745,324 um2 | 1,747,400 um2 | 1,935,959 um2 | 1,940,938 um2 |
+| die area | at most 4,680,000 um2 (1.1), 4,874,000 (1.0) | 4,515,026 um2 | same outline | 4,846,324 um2 | same outline |
+| utilization | 56%, held to 55% to 57% | 56.31% | 56.38% | 56.45% | 56.59% |
+| outline | rectangle near 1.6:1 | 2679.36 x 1674.54 um core | frozen | 2776.32 x 1735.02 um core | frozen |
+| rx_clk setup, slow corner | 8.51 ns, 0.25 ns uncertainty, 5% OCV | +0.676 ns | +0.677 ns | +0.347 ns | +0.347 ns |
+| hold, every corner and mode | 40 ps (base), 60 ps (ECO) uncertainty | +0.023 ns (fast) | +0.066 ns (fast) | +0.019 ns (fast) | +0.061 ns (fast) |
+| max transition on core nets | 1.2 ns (base), 0.8 ns (ECO) | 0.841 ns | under 0.8 ns (ECO round) | 0.884 ns | 0.749 ns |
+| port budgets | west 3.4 ns, offset 3.4 ns, east 3.8 ns, AHB 11 ns | met (sdc, constrained, clocks) | met | met | met |
+| rx_clk insertion delay, slow | at most 2.0 ns (physical notes) | 1.973 ns | same tree | 3.016 ns | same tree |
+| rx_clk registers from the mean, slow | at most 0.17 ns (physical notes) | 0.085 ns (0.158 ns spread) | same tree | 0.477 ns spread | same tree |
+| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.063% | 0.063% | 0.055% | 0.056% |
+| power (workload) | | 93.5 mW | 93.5 mW | 102.6 mW | 102.7 mW |
+| update latency | at most 280 cycles over the worst-case conditions | 279 cycles | same RTL | 279 cycles | same RTL |
+| symbol rate | at most 240 cycles a symbol | 240 cycles | same RTL | 240 cycles | same RTL |
+| pins, layers, macros | edges, Metal1 to Metal5, grid on TopMetal1, TopMetal2 free | checks pass | frozen | checks pass | frozen |
+| DRC, LVS, antennas | no marker | pass | pass | pass | pass |
+| cell count | about 32,000 estimated; at most 236,000 after trial synthesis | 104,257 synthesized | | 118,209 synthesized | |
+| hold cells | under 10% of the cell area after the ECO | 0.67% | +0.066 ns (fast)CELLS | 0.90% | 1.15% |
+| cells moved by the ECO | at most 2% of placed cells | | 0 of 118,646 | | 1 of 135,020 |
+| mutants | 26 of 30 and 14 of 20 caught | 25 of 30, 17 of 20 (open) | same RTL (open) | 26 of 30, 17 of 20 | same RTL |
 
-The requirements estimated about 32,000 cells before trial synthesis, which
-counted 118,058 at the smallest accepted `LANES = 2`; the specification
-explains the difference (Ponokai-UBR specification, Size). No function was
-cut and nothing was added to reach a size. The block is one level, so flat
-timing across a hierarchy does not apply and was not run.
+The requirements estimated about 32,000 cells before trial synthesis; the
+specification explains the difference (Ponokai-UBR specification, Size). No
+function was cut and nothing was added to reach a size. The block is one
+level, so flat timing across a hierarchy does not apply and was not run.
 
 ## What is closed and what is open
 
-Closed: the specification and its reviews, the reference model and the
-self-checking testbench (nine runs, the update latency taken over every
-traffic condition that could lengthen it), the frozen RTL, constraints for
-both modes and the ECO's settings, the flow from synthesis to GDS in about
-three minutes, the ECO as a scripted round on the base's routed database,
-the hand-off views of both revisions, and both sign-offs. The project's own
-checks pass on both: scan shift through every chain, a four-state run after
-reset, floorplan and scan targets, utilization, the SRAM clock lead, hold
-cells and moved cells of the ECO, and each check's self-test on a bad input.
+Closed in release 1.1: the area breakdown of release 1.0 by unit and kind
+(`make area-breakdown`, runs/area_1_0.rst); the revised microarchitecture and
+its review (design review, Revision 1.1); the RTL changes with their unit
+benches, the locked top-level testbench passing in every run; a latency
+budget that adds up to the measured 279 cycles; the outline resized from the
+routed cell area; the clock tree planned with its targets derived and held by
+`make clock-tree-check`; the ECO script run unchanged on the new base; SDC
+views that read without the sign-off command's helper and give the same port
+slacks; utilization held within one point of 56% on both sides, the ECO's
+cells included; the IR derivation at the 100 um strap pitch that the
+integration notes require.
 
 Open, and listed rather than hidden:
 
-- Seven mutants survive the bench (the mutants check passes at 86.7% and
-  85%). Each changes only a clock gate's open time or an order of internal
-  requests that never occurs, and no port shows a difference; the base
-  closure record gives the reason for each.
-- The specification's update budget adds up to 278 cycles, one fewer than
-  the 279 that every burst measures.
+- Mutants: the locked top-level testbench catches 25 of 30 drawn mutants
+  (83.3%, the bar is 85%), so the mutants check fails in both revisions and
+  stands in `signoff/pending`. The testbench may not change in this release.
+  Survivor 15 (the iterated CORDIC's normalizing shift) is new with the
+  revised RTL and is caught by that unit's bench (tb/unit/ubr_cordic_tb.sv);
+  survivor 9 only keeps the update clock's gate open; 29, 30 and 36 survived
+  release 1.0's bench as well. Release 1.1 is therefore not signed off under
+  the release bars: every other check passes (release record).
 - The kit's extra DRC rule sets are left out of sign-off for a block over
-  10,000 cells. Run once outside sign-off on each revision's release GDS,
-  both passed them (862 rules, no marker, about 2 hours each on one core;
-  release record).
-- The SDC views source the sign-off command's helper for the mean clock
-  arrival, so they read only where that command is installed
-  (Ponokai-UBR integration, Hand-off views).
+  10,000 cells, and were not run on release 1.1's GDS (about two hours each
+  on one core in release 1.0).
+- The SDC views name registers by their flattened names with brackets;
+  whether tools other than OpenSTA read them unchanged is untested.
 
 ## Building and testing
 
@@ -103,13 +112,15 @@ constraints).
 rebuilds both revisions from a clean checkout to GDS, runs the sign-off
 command on `signoff/ubr.toml` and `signoff/ubr_eco.toml` one after the other,
 then the project's own checks and the hand-off views of each. It took 57
-minutes on 8 threads in release-1.0. `make eco` builds the ECO revision alone from the
-base's routed database. The build folder is `build/`.
+minutes on 8 threads in release-1.0. `make eco` builds the ECO
+revision alone from the base's routed database, and `make area-breakdown`
+breaks a routed layout's cell area down by unit and kind. The build folder is
+`build/`.
 
 The hand-off views of a revision (GDS, LEF, Liberty at three corners,
-netlists, SPEF at three corners, the SDC of each mode and the pin order) are
-written by `make views VARIANT=base` or `make views VARIANT=eco` into
-`build/flow/views/<revision>/`; the integration notes list each view with
+netlists, SPEF at three corners, an SDC for each mode and corner, and the pin
+order) are written by `make views VARIANT=base` or `make views VARIANT=eco`
+into `build/flow/views/<revision>/`; the integration notes list each view with
 its make target (Ponokai-UBR integration, Hand-off views).
 
 The project needs the installed sign-off command `signoff`, the
@@ -127,7 +138,7 @@ the steps they run, are listed in `tools/README.rst`.
 | `constraints/` | SDC for the functional and shift modes and the flow; `eco/` the ECO's settings |
 | `flow/` | flow settings and hooks: outline, macros, pins, grid, scan, clock tree, the ECO round |
 | `mk/`, `Makefile` | build targets |
-| `scripts/`, `tests/` | own checks and their testbenches, the views' scripts |
+| `scripts/`, `tests/` | own checks and their testbenches, the views' scripts, the area breakdown |
 | `signoff/` | sign-off configurations of both revisions, locked and ECO limits, pending list |
 | `doc/` | specification, interface, physical design, integration notes, design review |
 | `runs/` | run table and records |
