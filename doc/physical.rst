@@ -182,7 +182,8 @@ net. A strap then carries at most 4.5 mA against TopMetal1's 60 mA (15 mA/um). A
 about 500 feeds (504 for VDD, 476 for VSS), which carry 0.25 mA each on average and 0.5 mA
 where the current is twice the average. The release 1.0 sign-off, fed at these crossings,
 read 0.66 mV (0.055%) on VDD at a leaf buffer of the rx_clk tree, three times the estimate
-and still under 2% of the share.
+and still under 2% of the share. Release 1.1's smaller die has 459 feeds a net and read
+0.76 mV (0.063%) on VDD at sign-off (signoff-9).
 
 TopMetal2 rule: lines wider than 5 um that run side by side for more than 50 um need 5 um
 between them. The block draws nothing on TopMetal2, so the rule binds only the chip's

@@ -30,3 +30,5 @@ route-8,2216549,GDS: leaves within 80 um,+0.506,0,+0.055 (fast),,,1737226,"rx_cl
 signoff-8,2216549,whole sign-off of route-8,+0.506,0,+0.055 (fast),,0,1737226,"all judged checks pass but mutants (25 of 30, locked testbench); ECO round: 466 cells added, 0 moved"
 route-9,e0ccb2e,GDS: leaves within 60 um; SRAM clock pins on nets with room,+0.676,0,+0.023 (fast),,,1745324,"rx_clk 1.973 ns mean, furthest register 0.085 ns; SRAM leads +0.002 to +0.301 ns"
 signoff-9,e0ccb2e,whole sign-off of route-9 (--record),+0.676,0,+0.023 (fast),,0,1745324,"SIGNOFF OPEN ubr: only mutants open (25 of 30 with the locked testbench); 93.5 mW, die 4,515,026 um2"
+eco-9,a41ebbf,whole sign-off of the ECO on route-9 (--record),+0.677,0,+0.066 (fast at 60 ps),,0,1747400,"SIGNOFF OPEN ubr_eco: only mutants open; 284 cells added, 30 resized, none moved; hold cells 0.79%; worst transition 0.745 ns"
+ci-1.1,a41ebbf,.ci/run on a clean clone (make ci),,,,,,,"passed in 570 s; mutants open as listed"

@@ -45,7 +45,7 @@ figures are from run release-1.0 on commit f6f4815.
 | outline | rectangle near 1.6:1 | 2679.36 x 1674.54 um core | frozen | 2776.32 x 1735.02 um core | frozen |
 | rx_clk setup, slow corner | 8.51 ns, 0.25 ns uncertainty, 5% OCV | +0.676 ns | +0.677 ns | +0.347 ns | +0.347 ns |
 | hold, every corner and mode | 40 ps (base), 60 ps (ECO) uncertainty | +0.023 ns (fast) | +0.066 ns (fast) | +0.019 ns (fast) | +0.061 ns (fast) |
-| max transition on core nets | 1.2 ns (base), 0.8 ns (ECO) | 0.841 ns | under 0.8 ns (ECO round) | 0.884 ns | 0.749 ns |
+| max transition on core nets | 1.2 ns (base), 0.8 ns (ECO) | 0.841 ns | 0.745 ns | 0.884 ns | 0.749 ns |
 | port budgets | west 3.4 ns, offset 3.4 ns, east 3.8 ns, AHB 11 ns | met (sdc, constrained, clocks) | met | met | met |
 | rx_clk insertion delay, slow | at most 2.0 ns (physical notes) | 1.973 ns | same tree | 3.016 ns | same tree |
 | rx_clk registers from the mean, slow | at most 0.17 ns (physical notes) | 0.085 ns (0.158 ns spread) | same tree | 0.477 ns spread | same tree |
