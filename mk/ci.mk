@@ -22,15 +22,17 @@ SUBMAKE = $(MAKE) --no-print-directory
 .PHONY: signoff signoff-base signoff-eco own-checks own-checks-eco report-checks
 signoff: signoff-base signoff-eco
 
+# The lists, own checks and views run whatever the verdict, and the target then fails with it.
 signoff-base: gds power-sources own-checks
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(TOOL_THREADS) --out $(BASE_SIGNOFF) $(SIGNOFF_FLAGS)
-	$(SUBMAKE) report-checks SIGNOFF_DIR=$(BASE_SIGNOFF)
-	$(SUBMAKE) views VARIANT=base
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(TOOL_THREADS) --out $(BASE_SIGNOFF) $(SIGNOFF_FLAGS); \
+	verdict=$$?; \
+	$(SUBMAKE) report-checks SIGNOFF_DIR=$(BASE_SIGNOFF) && $(SUBMAKE) views VARIANT=base && exit $$verdict
 
 signoff-eco: eco-gds eco-limits own-checks-eco
-	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -j $(TOOL_THREADS) --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS)
-	$(SUBMAKE) report-checks SIGNOFF_DIR=$(ECO_SIGNOFF) EXTRA_SDC=constraints/eco/ubr_eco.sdc
-	$(SUBMAKE) views VARIANT=eco
+	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -j $(TOOL_THREADS) --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS); \
+	verdict=$$?; \
+	$(SUBMAKE) report-checks SIGNOFF_DIR=$(ECO_SIGNOFF) EXTRA_SDC=constraints/eco/ubr_eco.sdc && \
+	$(SUBMAKE) views VARIANT=eco && exit $$verdict
 
 own-checks: check-floorplan scan-check scan-check-selftest xcheck xcheck-selftest
 

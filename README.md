@@ -48,7 +48,7 @@ figures are from run release-1.0 on commit f6f4815.
 | max transition on core nets | 1.2 ns (base), 0.8 ns (ECO) | 0.841 ns | 0.745 ns | 0.884 ns | 0.749 ns |
 | port budgets | west 3.4 ns, offset 3.4 ns, east 3.8 ns, AHB 11 ns | met (sdc, constrained, clocks) | met | met | met |
 | rx_clk insertion delay, slow | at most 2.0 ns (physical notes) | 1.973 ns | same tree | 3.016 ns | same tree |
-| rx_clk registers from the mean, slow | at most 0.17 ns (physical notes) | 0.085 ns (0.158 ns spread) | same tree | 0.477 ns spread | same tree |
+| rx_clk registers from the mean, slow | at most 0.17 ns (physical notes) | 0.085 ns (0.158 ns spread) | same tree | 0.370 ns (0.477 ns spread) | same tree |
 | static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.063% | 0.063% | 0.055% | 0.056% |
 | power (workload) | | 93.5 mW | 93.5 mW | 102.6 mW | 102.7 mW |
 | update latency | at most 280 cycles over the worst-case conditions | 279 cycles | same RTL | 279 cycles | same RTL |
@@ -56,7 +56,7 @@ figures are from run release-1.0 on commit f6f4815.
 | pins, layers, macros | edges, Metal1 to Metal5, grid on TopMetal1, TopMetal2 free | checks pass | frozen | checks pass | frozen |
 | DRC, LVS, antennas | no marker | pass | pass | pass | pass |
 | cell count | about 32,000 estimated; at most 236,000 after trial synthesis | 104,257 synthesized | | 118,209 synthesized | |
-| hold cells | under 10% of the cell area after the ECO | 0.67% | +0.066 ns (fast)CELLS | 0.90% | 1.15% |
+| hold cells | under 10% of the cell area after the ECO | 0.67% | 0.79% | 0.90% | 1.15% |
 | cells moved by the ECO | at most 2% of placed cells | | 0 of 118,646 | | 1 of 135,020 |
 | mutants | 26 of 30 and 14 of 20 caught | 25 of 30, 17 of 20 (open) | same RTL (open) | 26 of 30, 17 of 20 | same RTL |
 
