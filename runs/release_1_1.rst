@@ -3,18 +3,52 @@ Release 1.1 (release-1.1)
 
 Release 1.1 recovers standard-cell area without a change of function and
 shrinks the outline to match (Ponokai-UBR specification, Revision 1.1).
-Commit RELEASE_COMMIT was cloned into an empty folder and built with one
+Commit 7bce838 was cloned into an empty folder and built with one
 command, ``make -k signoff SIGNOFF_FLAGS=--release``, with an empty home
-folder. RELEASE_SUMMARY
+folder. The command synthesized the RTL, built the base layout to GDS, ran
+the sign-off command on it under the release bars, the clock lists, the
+project's own checks and the base's views, then built the ECO revision from
+the base's routed database and did the same for it. It ended with exit
+2 after 83 minutes on 8 threads, because both verdicts
+fail on the mutants item, which is open (below). The base and ECO layouts are
+byte for byte those of route-9 and eco-9 (the same DEF checksums), and the
+record check compared the release's figures with theirs (19 of 19 within 2%
+for each revision).
 
-RELEASE_STEPS
+=========================  ======  ==================================================================================================
+step                       time    result
+=========================  ======  ==================================================================================================
+synthesis to final report  113 s   104,257 cells synthesized, 118,636 placed
+own checks, base                   floorplan and scan targets, scan shift through 8 chains, four-state run, each with its self-test
+sign-off, base             27 min  SIGNOFF FAIL ubr: 29 passed, mutants failed (open)
+lists and views, base              clock tree 1.973 ns and 0.085 ns, SRAM leads, utilization 56.31%, views check
+ECO round                  11 s    284 cells added, 30 resized, none moved
+own checks, ECO                    hold cells 0.79%, moved 0%, utilization 56.38%, scan shift, four-state run, self-tests
+sign-off, ECO              24 min  SIGNOFF FAIL ubr_eco: 30 passed, mutants failed (open)
+lists and views, ECO               clock tree, SRAM leads, utilization, views check
+=========================  ======  ==================================================================================================
 
 The report's last lines
 -----------------------
 
 ::
 
-RELEASE_LINES
+  PASS  slack        42 of 42 items passed, 240 s
+  PASS  drc          3 of 3 items passed, 1041 s
+  PASS  lvs          11 of 11 items passed, 1140 s
+  FAIL  mutants      1 of 2 items passed, 1243 s
+  PASS  rtl          7 of 7 items passed, 1599 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF FAIL ubr (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, levels, faults
+
+  PASS  slack        42 of 42 items passed, 263 s
+  PASS  frozen       8 of 8 items passed, 486 s
+  PASS  rtl          7 of 7 items passed, 1465 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF FAIL ubr_eco (not signed off): 30 passed; failed: mutants; not applicable: lock, levels, faults
+
+The lock check is not applicable in a clone that has no locked folder beside
+it; in the working checkout it passes.
 
 Under the release bars nothing may be open, so the mutants check, which the
 locked top-level testbench fails at 25 of 30 (83.3%, at least 85%), makes
@@ -72,7 +106,7 @@ Before and after
 ----------------
 
 Release 1.0's figures are from release-1.0 (commit f6f4815), release 1.1's
-from RELEASE_RUN.
+from release-1.1 (commit 7bce838).
 
 =====================================  ===============  ===============  ===============  ===============
 figure                                 base 1.0         ECO 1.0          base 1.1         ECO 1.1
@@ -139,6 +173,19 @@ The ECO script ran unchanged on route-9's routed database: 284 cells
 added and 30 resized, none of the base's 118,646 cells moved, hold
 cells 0.79% of the cell area, and every frozen item held (frozen check,
 8 of 8).
+
+The first try
+-------------
+
+The first try of this run (commit a41ebbf) built both layouts and ran the
+base's sign-off, which failed under the release bars on the open mutants
+item alone. ``make -k`` then left out the base's clock lists and views,
+because they followed the sign-off in the same recipe, and the ECO's
+sign-off stopped when the disk filled up ("No space left on device" in its
+layout export), with the machine's old trial folders still on it. The
+recipe now runs the lists, own checks and views whatever the verdict and
+fails with the verdict afterwards (commit 7bce838), and the old folders were
+cleared before the second try.
 
 What was not run
 ----------------

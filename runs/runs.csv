@@ -32,3 +32,5 @@ route-9,e0ccb2e,GDS: leaves within 60 um; SRAM clock pins on nets with room,+0.6
 signoff-9,e0ccb2e,whole sign-off of route-9 (--record),+0.676,0,+0.023 (fast),,0,1745324,"SIGNOFF OPEN ubr: only mutants open (25 of 30 with the locked testbench); 93.5 mW, die 4,515,026 um2"
 eco-9,a41ebbf,whole sign-off of the ECO on route-9 (--record),+0.677,0,+0.066 (fast at 60 ps),,0,1747400,"SIGNOFF OPEN ubr_eco: only mutants open; 284 cells added, 30 resized, none moved; hold cells 0.79%; worst transition 0.745 ns"
 ci-1.1,a41ebbf,.ci/run on a clean clone (make ci),,,,,,,"passed in 570 s; mutants open as listed"
+release-1.1-try1,a41ebbf,make -k signoff --release from an empty clone,+0.676 (base),0,+0.023 (base fast),,0,1745324,"base: SIGNOFF FAIL on mutants alone; its lists and views skipped by make -k; the ECO's sign-off stopped on a full disk"
+release-1.1,7bce838,make -k signoff --release from an empty clone: both revisions,+0.676 / +0.677,0,+0.023 (base fast at 40 ps); +0.066 (ECO fast at 60 ps),2 (after placement),0,1745324 / 1747400,"83 min, exit 2: SIGNOFF FAIL ubr and ubr_eco on mutants alone (open); layouts byte for byte route-9 and eco-9; lists, own checks and views pass"

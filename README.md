@@ -14,15 +14,15 @@ grade and an ECO for the outdoor-cabinet stepping (60 ps of hold margin, a
 
 ![routed layout](runs/ubr_layout.png)
 
-The routed base revision of release 1.1, 2679 x 1675 um core (run route-9;
-the release run rebuilds the same layout).
+The routed base revision of release 1.1, 2679 x 1675 um core (run route-9,
+which the release run release-1.1 rebuilt byte for byte).
 
 ## Releases
 
 | release | commit | what | how to build |
 |---|---|---|---|
 | 1.0 | f6f4815 | first hand-off, both revisions signed off (runs/release_1_0.rst) | `git checkout f6f4815`, then `make -k signoff SIGNOFF_FLAGS=--release` |
-| 1.1 | this commit (release run under way) | area recovery: 9.8% less cell area, 6.8% smaller die, same function | `make -k signoff SIGNOFF_FLAGS=--release` |
+| 1.1 | 7bce838 | area recovery: 9.8% less cell area, 6.8% smaller die, same function; not signed off under the release bars (mutants open, runs/release_1_1.rst) | `git checkout 7bce838`, then `make -k signoff SIGNOFF_FLAGS=--release` |
 
 Release 1.1 recovers standard-cell area without a change of function
 (Ponokai-UBR specification, Revision 1.1): the tracker's error angle comes
@@ -32,10 +32,11 @@ effort, and the clock tree is planned for the smaller outline.
 
 ## Targets and results
 
-Every release 1.1 figure is from sign-off runs signoff-9 and eco-9 on the
-layouts of route-9 (commit e0ccb2e) and their own-check reports; the release
-run of this commit rebuilds those layouts. Release 1.0's
-figures are from run release-1.0 on commit f6f4815.
+Every release 1.1 figure is from run release-1.1 on commit 7bce838 (sign-off
+runs `build/signoff/ubr` and `build/signoff/ubr_eco`, their clock lists and
+own-check reports), whose layouts are byte for byte those of route-9 and
+eco-9 (commit e0ccb2e). Release 1.0's figures are from run release-1.0 on
+commit f6f4815.
 
 | target | specification | base 1.1 | ECO 1.1 | base 1.0 | ECO 1.0 |
 |---|---|---|---|---|---|
@@ -87,8 +88,12 @@ Open, and listed rather than hidden:
   Survivor 15 (the iterated CORDIC's normalizing shift) is new with the
   revised RTL and is caught by that unit's bench (tb/unit/ubr_cordic_tb.sv);
   survivor 9 only keeps the update clock's gate open; 29, 30 and 36 survived
-  release 1.0's bench as well. Release 1.1 is therefore not signed off under
-  the release bars: every other check passes (release record).
+  release 1.0's bench as well. More seeds of the locked bench's runs catch
+  neither 9 nor 15, unit benches do not count for the check, and an extra
+  top-level bench would not count under the release bars. Release 1.1 is
+  therefore not signed off: under the release bars both verdicts fail on
+  this item alone, and without them both sign-offs give SIGNOFF OPEN with
+  only mutants open (signoff-9, eco-9; release record).
 - The kit's extra DRC rule sets are left out of sign-off for a block over
   10,000 cells, and were not run on release 1.1's GDS (about two hours each
   on one core in release 1.0).
@@ -111,8 +116,9 @@ constraints).
 
 rebuilds both revisions from a clean checkout to GDS, runs the sign-off
 command on `signoff/ubr.toml` and `signoff/ubr_eco.toml` one after the other,
-then the project's own checks and the hand-off views of each. It took 57
-minutes on 8 threads in release-1.0. `make eco` builds the ECO
+then the project's clock lists, own checks and hand-off views of each, whatever
+the verdict. It took 83 minutes on 8 threads in release-1.1 and ended with
+exit 2, because both verdicts fail on the open mutants item. `make eco` builds the ECO
 revision alone from the base's routed database, and `make area-breakdown`
 breaks a routed layout's cell area down by unit and kind. The build folder is
 `build/`.
