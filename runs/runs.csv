@@ -34,3 +34,4 @@ eco-9,a41ebbf,whole sign-off of the ECO on route-9 (--record),+0.677,0,+0.066 (f
 ci-1.1,a41ebbf,.ci/run on a clean clone (make ci),,,,,,,"passed in 570 s; mutants open as listed"
 release-1.1-try1,a41ebbf,make -k signoff --release from an empty clone,+0.676 (base),0,+0.023 (base fast),,0,1745324,"base: SIGNOFF FAIL on mutants alone; its lists and views skipped by make -k; the ECO's sign-off stopped on a full disk"
 release-1.1,7bce838,make -k signoff --release from an empty clone: both revisions,+0.676 / +0.677,0,+0.023 (base fast at 40 ps); +0.066 (ECO fast at 60 ps),2 (after placement),0,1745324 / 1747400,"83 min, exit 2: SIGNOFF FAIL ubr and ubr_eco on mutants alone (open); layouts byte for byte route-9 and eco-9; lists, own checks and views pass"
+ci-1.1b,fd1c941,.ci/run on a clean clone (make ci),,,,,,,"passed in 502 s, after the sign-off recipe change; mutants open as listed"
