@@ -355,11 +355,13 @@ row, so a read request in cycle ``t`` returns data in cycle ``t + 3``.
 
 Every macro's output goes straight into a flop row at its pins, because the
 read takes 6.4 to 6.6 ns at the slow corner. A_DLY is tied to 1 and the BIST
-inputs are tied off. Each SRAM clock pin joins the clock tree two buffer
-levels above the leaf net of the registers that take its read data, through
-a buffer of its own, so that the SRAM is clocked ahead of those registers and
-the read gains that time. At the slow corner the lead is 0.005 to 0.24 ns
-(sign-off run 5), and the read paths meet setup with it. The project's clock
+inputs are tied off. Each SRAM clock pin joins the clock tree up to two
+buffer levels above the leaf net of the registers that take its read data,
+on the highest net there that stays within the fan-out limit of 8, through a
+buffer of its own, so that the SRAM is clocked ahead of those registers and
+the read gains that time. At the slow corner the lead is 0.002 to 0.301 ns
+in revision 1.1 (release-1.1; 0.005 to 0.24 ns in release 1.0), and the read
+paths meet setup with it. The project's clock
 lead check holds every SRAM to between 0 and 0.5 ns ahead of its registers,
 so that no read loses time and hold into the SRAM's inputs stays within what
 the repair was sized for.
