@@ -133,4 +133,5 @@ include mk/route.mk
 include mk/eco.mk
 include mk/checks.mk
 include mk/area.mk
+include mk/drc_extra.mk
 include mk/ci.mk
