@@ -4,7 +4,7 @@ Ponokai-UBR integration
 The upstream burst receiver ``ubr`` is delivered as one flat hard block in
 IHP SG13G2, with its ten SRAM macros inside. On the upstream path it sits
 between the FFT front end and the demapper, and the control fabric reaches
-its registers over AHB-Lite. We give here what the chip needs to place,
+its registers over AHB-Lite. These notes give what the chip needs to place,
 connect, clock, reset, test and power the block. Its function is in the
 specification (Ponokai-UBR specification, Function), its ports and registers
 in the interface notes (Ponokai-UBR interface, Ports and Register map), and
@@ -260,7 +260,7 @@ timing sessions behind the SDC views (65 to 95 s to write each view, 40 to 55 s
 to read it back) and 46 s in extraction.
 Session logs and run times go to ``build/flow/views_logs/<revision>/``.
 
-We write the views as follows.
+The views are written as follows.
 
 - The LEF has the outline, the signal pins on Metal3 (west and east) and
   Metal2 (north) with their antenna data, the VDD and VSS straps on

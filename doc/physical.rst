@@ -5,8 +5,8 @@ The block is laid out flat in IHP SG13G2 with its ten SRAM macros in two stacks,
 the west edge and one on the east edge, both flush with the south edge. The logic fills
 the canyon between the stacks and the band above them. Signals are routed on Metal2 to
 Metal5, with Metal1 for cell pins and rails, and only Metal5 crosses the macros.
-TopMetal1 carries the supply grid and TopMetal2 is left to the chip. We give here how the
-outline, the macro channels, the grid and the pins were sized. The flow's own settings
+TopMetal1 carries the supply grid and TopMetal2 is left to the chip. These notes give how
+the outline, the macro channels, the grid and the pins were sized. The flow's own settings
 hold the numbers below, and the floorplan check holds the layout to them.
 
 Outline
@@ -62,7 +62,7 @@ puts utilization at 55.82%. The die of 2,684.16 x 1,682.10 um
 (4,515,026 um2) lies 3.5% under the specification's goal of 4,680,000 um2, because the
 cells came out 5% under the cell-area goal.
 
-We compared the two placements before routing, with the same global-route script and
+The two placements were compared before routing, with the same global-route script and
 settings (Ponokai-UBR run records, Release 1.1):
 
 ========================================  ===============  ===============
@@ -141,7 +141,7 @@ and nothing on TopMetal2. The pitch of 15 um puts at least two VDD stripes over 
 38.8 um of ``VDD!`` pins at each macro's pin edge.
 
 The static drop is held to 3% of 1.2 V (36 mV) on each rail. This is the block's share of
-the chip's limit. The chip's grid drops too on its way down to our straps, and because the
+the chip's limit. The chip's grid drops too on its way down to the block's straps, and because the
 two drops add, the chip keeps the rest of its limit for its own grid. The power is
 estimated from the plan's 64,000 cells at 117.5 MHz and the typical corner:
 
@@ -156,12 +156,12 @@ total                                                          about 100 mW
 =============================================================  ============
 
 The first netlist has 1.85 times the plan's logic, which scales the estimate to about
-150 mW (125 mA a rail). We size for that, and take the current as spread at 50 mA/mm2,
+150 mW (125 mA a rail). The grid is sized for that, with the current spread at 50 mA/mm2,
 twice the core average, because the cells and SRAMs leave parts of the core idle. The
 first sign-off read 102 mW on its workload.
 
-The chip feeds the block where its TopMetal2 straps cross our TopMetal1 straps. We take
-the chip's straps at the pitch that the integration notes require, 100 um for each net,
+The chip feeds the block where its TopMetal2 straps cross the block's TopMetal1 straps.
+The chip's straps are taken at the pitch that the integration notes require, 100 um for each net,
 which is also the pitch of the feed points that the sign-off reads. Each path from a feed
 to a cell then drops:
 
@@ -192,16 +192,16 @@ straps above it.
 Clock tree
 ----------
 
-The chip's clock tree has to reach our clock pins early by the block's insertion delay,
-so that the neighbours' registers and ours see the same mean edge (Ponokai-UBR
+The chip's clock tree has to reach the block's clock pins early by the block's insertion delay,
+so that the neighbours' registers and the block's see the same mean edge (Ponokai-UBR
 integration notes, Clocks). That early segment is the chip's own cells and wire, which
 sign-off times with 5% OCV early and late, so every path between the block and a
-neighbour loses about 10% of our insertion delay to OCV that no common path gives back.
+neighbour loses about 10% of the block's insertion delay to OCV that no common path gives back.
 Release 1.0's rx_clk tree had 3.0 ns of insertion delay at the slow corner, which cost the
 chip 0.3 ns on each crossing, more than the whole 0.25 ns setup uncertainty of rx_clk.
-We hold that loss to 0.2 ns. Sign-off holds the registers on port paths within 2% of the
+That loss is held to 0.2 ns. Sign-off holds the registers on port paths within 2% of the
 period of the mean arrival, and a register can lie a whole spread away from the mean, so
-we hold every register, not only those on port paths, to that window. The targets at the
+every register, not only those on port paths, is held to that window. The targets at the
 slow corner are:
 
 - rx_clk: a mean arrival at its registers of at most 2.0 ns, and no register more than

@@ -420,7 +420,7 @@ CORDIC) move with those units' timing, as does the path if ``ps_valid`` comes as
 No step of the budget depends on the traffic. Window accesses take only the
 bank cycles that the probe-B reads and the pass leave free, and every write
 that meets the pass waits for it (Node table above, and Ponokai-UBR
-interface, Requests that meet). We still take the figure as a worst case,
+interface, Requests that meet). The figure is still taken as a worst case,
 over bursts with each of the following conditions, and the workload run fails
 when one of them was never met:
 
@@ -535,7 +535,7 @@ The die is priced on core area, and the core follows the standard-cell area at
 56% utilization. Release 1.0 routed 1,935,959 um2 of cells. Revision 1.1 holds
 the function, the register map and every cycle of the unit interfaces as
 release 1.0 has them, and takes the cell area to at most 1,820,000 um2 and the
-die to at most 4,680,000 um2. We broke release 1.0's routed cells down by unit
+die to at most 4,680,000 um2. Release 1.0's routed cells were broken down by unit
 and by kind (Ponokai-UBR run records, Cell area of release 1.0 by unit and
 kind): flops 39.6%, CORDIC rows 20.2%, multipliers and squares 19.7%, muxes
 and read selects 5.5%, adders 4.5%, repair buffers 5.0%, clock tree 2.6%, tie
@@ -615,7 +615,7 @@ the channels, the grid and the pins. In short:
   has Metal1 rails and TopMetal1 straps, 4 um wide, a pair every 100 um,
   which are the block's supply pins; Metal5 stripes cross the SRAMs' Metal4
   supply pins. Nothing is drawn on TopMetal2. The chip feeds the grid where
-  its TopMetal2 straps cross ours, one strap for each net every 100 um,
+  its TopMetal2 straps cross the block's, one strap for each net every 100 um,
   running east to west, VDD at 25 um above the block's origin and VSS 50 um
   above VDD.
 - The clock trees are built with clusters of at most 8 sinks within 60 um,

@@ -4,7 +4,7 @@ Cell area of release 1.0 by unit and kind
 The base layout of release 1.0 (commit f6f4815, release-1.0) is the
 routed layout of sign-off run 5. Its 135,010 placed standard cells take
 1,935,959 um2, the cell area that sign-off reported, with the fill cells and
-the ten SRAM macros left out. We broke this area down by unit and by kind of
+the ten SRAM macros left out. This area was broken down by unit and by kind of
 cell with
 
 ::

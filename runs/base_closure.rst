@@ -1,7 +1,7 @@
 Base closure: findings on the landed design
 ===========================================
 
-We went back over the design that sign-off run 5 passed (commit 570225c) with
+The design that sign-off run 5 passed (commit 570225c) was gone over again with
 five findings in hand, before the base was rebuilt and signed off as one
 command. The limits were changed at RTL freeze in the same step: the size bar
 is now 236,000 cells, twice the trial count, and a goal holds the die to at

@@ -2,7 +2,7 @@ Macro channels at placement
 ===========================
 
 The plan's risk is the ten 64-bit buses that leave the bank pairs through the
-channels between facing macros. We judged the channels at global route after
+channels between facing macros. The channels were judged at global route after
 placement, at the slow corner with the locked uncertainty and 5% derates.
 
 First run, 80 um channels

@@ -64,7 +64,7 @@ this release, so no top-level test could be added.
 How the area came out
 ---------------------
 
-We broke release 1.0's routed cells down by unit and by kind first (Cell
+Release 1.0's routed cells were broken down by unit and by kind first (Cell
 area of release 1.0 by unit and kind). The RTL changes each cite a line of
 it. Measured in synthesis, one change on top of the other: high effort
 26,061 um2, the iterated tracking CORDIC 71,970 um2, the shared products and

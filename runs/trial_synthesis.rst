@@ -28,5 +28,5 @@ The library has no full-adder cell, so the 12 x 16 multipliers, the
 rotating and vectoring CORDICs and the 34-bit sums are built of simple
 gates. ``LANES`` stays at 2: the input brings two subcarriers a beat and
 every memory port moves one word of two subcarriers a cycle, so a third lane
-would have no data. We did not cut function to reach a size, and the size
+would have no data. No function was cut to reach a size, and the size
 miss stands in the pending list with this count.
