@@ -504,7 +504,9 @@ tester. Capture runs the functional paths at the tester's clock, so func
 timing covers it. Clock gates are sg13g2_slgcp_1 behind a wrapper, with the
 scan enable on SCE. Each lane has its own gate, open from the end of the
 update until its last output has left. The update pipes have one gate, open
-from the end of probe A until two cycles after the update's last write.
+from the end of probe A until two cycles after the update's last write, or
+until the reads in flight have drained where the burst ends without an update
+(Sequencer, u_ctl).
 
 The block is one level, so there is no hierarchy to time flat.
 
@@ -702,10 +704,19 @@ Sequencer, u_ctl:
   after probe B: in the cycle after ``upd_done``.
 - ``take_set``: a pulse with the first beat of probe A (u_ahb moves the
   applied set into use).
-- ``upd_clk_en``: high from the last beat of probe A until two cycles after
-  ``upd_done`` (or an abort). ``lane_clk_en``: high from the resume after the
-  update until ``LAT_LANE + 4`` cycles after the last payload beat of the
-  burst (last symbol's ``bt_last``, a cut, or a new probe A).
+- ``upd_clk_en``: high from the cycle after the last beat of probe A until
+  two cycles after ``upd_done``. Where the burst ends before its update (an
+  abort, or the first beat of a new probe A), it stays high until 16 cycles
+  after that cycle instead, so that the probe-B reads and the ``S`` products
+  in flight drain (``LAT_PROBE_B + LAT_SLOPE_ROT + 4``). A gate that closed on
+  a node-table read in flight would hold that read's request, and a window
+  access would then never be served.
+- ``lane_clk_en``: high from the resume after the update until
+  ``LAT_LANE + 4`` cycles after the cycle that ends the burst's payload: the
+  last symbol's ``bt_last``, a cut, an abort, or the first beat of a new
+  probe A where the last symbol was never marked.
+- Both enables are high while the rx_clk reset is asserted, so that the gated
+  flops take their reset values at a clock edge.
 - ``ev_burst`` pulses with ``upd_done``. ``burst_count`` counts updates,
   ``last_node`` is the node of the last update, ``format_count`` counts
   ``ev_format`` and saturates.
