@@ -77,7 +77,8 @@
       "+test=reset_rx",
       "+test=reset_h",
       "+test=phase",
-      "+test=gap"
+      "+test=gap",
+      "+test=track"
     ],
     "timescale": "1ns/1ps"
   },
