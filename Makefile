@@ -135,3 +135,4 @@ include mk/checks.mk
 include mk/area.mk
 include mk/drc_extra.mk
 include mk/ci.mk
+include mk/gate_window.mk
