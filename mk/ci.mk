@@ -1,9 +1,10 @@
 # CONTINUOUS INTEGRATION
-# The function checks of sign-off, then the flow through global placement with its checks.
+# The function checks of sign-off, the gated clocks' windows, then the flow through global
+# placement with its checks.
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff
-ci: ci-signoff ci-flow
+ci: ci-signoff gate-window-check gate-window-check-selftest ci-flow
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only $(CI_SIGNOFF_CHECKS) -j $(TOOL_THREADS) --out build/signoff/ci
@@ -34,7 +35,7 @@ signoff-eco: eco-gds eco-limits own-checks-eco
 	$(SUBMAKE) report-checks SIGNOFF_DIR=$(ECO_SIGNOFF) EXTRA_SDC=constraints/eco/ubr_eco.sdc && \
 	$(SUBMAKE) views VARIANT=eco && exit $$verdict
 
-own-checks: check-floorplan scan-check scan-check-selftest xcheck xcheck-selftest
+own-checks: check-floorplan scan-check scan-check-selftest xcheck xcheck-selftest gate-window-check gate-window-check-selftest
 
 # The ECO adds and resizes cells only, so its netlist gets the same scan and reset runs.
 own-checks-eco: eco-figures eco-figures-selftest utilization-check-eco
