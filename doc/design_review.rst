@@ -387,3 +387,100 @@ recomputed and hold.
      - the target holds every register within 2% of the period (0.17 ns)
        of the mean, and the check reads the register furthest from it
      - ``make clock-tree-check`` and sign-off's clocks check
+
+Release 1.1.1: the mutants that survived release 1.1
+----------------------------------------------------
+
+Release 1.1's sign-off runs left eight drawn mutants that no top-level run
+caught: five of the 30 drawn over all modules (25 caught, 26 needed) and three
+of the 20 in control logic (17 caught). Each was read against the
+specification. One breaks a specified result and now has a top-level test;
+three change only when a gated clock runs, which no port shows, and a check of
+the gated clocks now holds them; four change nothing that a port, a register
+read or a required behavior can show, for the reasons below. The sign-off run
+of commit c43c4a0 (m111) catches 26 of 30 and 17 of 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - mutant
+     - what it breaks
+     - test, or why nothing shows it
+   * - 15 (all): the test for shift 8 inverted in the normalizing shift of
+       the tracker's iterated vectoring CORDIC
+     - the error angle (Tracking): where shift 8 is right the angle loses a
+       bit, and where the Q part needs shift 9 or more while the I part fits
+       at 8 the 24-bit working registers wrap
+     - run ``track``: bursts of six to eight payload symbols at full and low
+       level, loadings 1 to 10, few loaded subcarriers, phase steps up to 86
+       degrees and a level step under ALPHA = 1; every output beat against
+       the model, and the run fails unless the error sums of used symbols
+       take every shift from 0 to 12 (seen to fail with the few-loaded bursts
+       left out)
+   * - 9 (all): the update gate's tail never counts down, so the update
+       clock runs on after the first pass
+     - the update gate's window (Sequencer, u_ctl); power only. Between
+       passes the update unit sees only idle inputs, and each of its loads
+       waits for a probe-B beat, ``hp_valid``, ``post_valid`` or
+       ``upd_start``, so every output is unchanged
+     - ``make gate-window-check``: "update clock ran outside its window"
+   * - 100 (control): the lane gates never close
+     - the lane gates' window (the requirements' clock gating between
+       bursts); power only, because the lanes see no payload beat outside
+       their window and their valid flags have flushed to 0
+     - ``make gate-window-check``: "lane clock ran outside its window"
+   * - 109 (control): a payload beat never ends the payload, so the lanes
+       run until the next probe A
+     - the lane gates' window; power only, as for 100
+     - ``make gate-window-check``: "lane clock ran outside its window"
+   * - 7 (all): ``est_type_b`` of the probe unit loses its reset
+     - nothing that can be seen. The flag differs only while the rx_clk
+       reset is asserted and in the first cycle after it. Each reader ANDs
+       it with ``est_valid``, which is 0 then, or uses it to choose the
+       operands of product registers that are summed only under beat flags
+       that the reset clears
+     - none possible; every run passes with it, ``reset_rx`` with resets in
+       mid-burst among them
+   * - 29 (all): the R kind of the shared vectoring CORDIC's second row
+       stuck at 1, so every result counts as an R result
+     - nothing that can be seen. ``C``'s result then also loads the early
+       R registers, but ``R``'s own result always follows and overwrites
+       them before a final result reads them, and at the final ``S``
+       result the ``S`` branch takes priority
+     - none possible. ``ps_valid`` comes 6 cycles after probe B's last beat
+       and ``ss_valid`` 14 cycles after it, and the CORDIC returns results
+       in issue order, so a burst's results are always ``C``, ``R``, then
+       ``S`` as the final one
+   * - 30 (all): the condition of the final-R branch inverted in the logic
+       of ``theta_g``
+     - nothing that can be seen. ``theta_g`` then takes the early S
+       register in cycles without a final result, but the tracker reads it
+       only in the cycle of ``post_valid``, when it holds the right value,
+       and a final R result never comes (see 29)
+     - none possible
+   * - 107 (control): ``commit`` of the update unit sampled in every cycle
+       of the update clock rather than at ``upd_start``
+     - nothing that can be seen. ``commit`` is read only during the pass
+       (field enables, the update pipes' write data, ``commit_taken`` at
+       the last write). During the pass the COMMIT bit of the burst's node
+       cannot change, because such writes wait from the first probe-B beat
+       to the pass's end (interface, Requests that meet), and ``bt_node``
+       cannot change, because the ingress takes nothing from probe B's last
+       beat until the resume after the update
+     - none possible; the ``ahb`` run writes COMMIT at a range of offsets
+       before and after probe B and passes with it
+
+The gate window check first showed that the specification left four edges
+open: the update gate's close after an abort and after a new probe A that ends
+a burst before its update, and the lane gates' close after an abort without a
+cut and after a new probe A. The specification now gives each to the cycle
+(16 cycles of drain for the update gate, ``LAT_LANE + 4`` for the lanes), the
+monitor holds every edge exactly, and the ``malformed`` run adds the one
+burst shape that no run had sent, a payload ended by a new probe A. The
+check's self-test sees five sequencer mutants fail, the three above and two
+more (a drain of 15 cycles, and a new probe A that no longer ends the lane
+window).
+
+Release 1.1's README and pending list named survivor 36, which that run
+caught, and left out 7; the list above is the run's own.
