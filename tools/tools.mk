@@ -60,4 +60,4 @@ run_equivalence = rm -rf $(3) && mkdir -p $(3)/in && cp -r $(SYNTH_DIR)/stages $
 
 # VERSIONS
 tool-versions:
-	@$(SYNTHESIS) --version; $(PNR) -version; $(EQUIVALENCE) --version
+	@$(SYNTHESIS) --version; $(PNR) -version; $(EQUIVALENCE) --version; $(SIMULATOR) --version
