@@ -24,8 +24,11 @@ define drc_extra
 	md5sum $(if $(filter eco,$(2)),$(ECO_RESULTS),$(RESULTS))/6_final.gds | tee $(DRC_EXTRA_DIR)/$(2)/gds.md5
 	signoff run $(DRC_EXTRA_DIR)/$(2)/$(1).toml -D build=$(BUILD) --only drc -j $(DRC_EXTRA_JOBS) \
 		--out build/signoff/drc_extra_$(2) | tee $(DRC_EXTRA_DIR)/$(2)/result.txt
-	@grep -q 'maximal' build/signoff/drc_extra_$(2)/drc/extra.log.cmd || \
-		{ echo "drc-extra: the extra rule sets did not run"; exit 1; }
+	@ls build/signoff/drc_extra_$(2)/drc/extra*.lyrdb > /dev/null 2>&1 || \
+		{ echo "drc-extra: the extra rule sets did not run (no drc/extra*.lyrdb)"; exit 1; }
+	@jq -r '.checks.drc.items[] | select(.name == "deck") | .text' build/signoff/drc_extra_$(2)/report.json | \
+		tee $(DRC_EXTRA_DIR)/$(2)/deck.txt | grep -q '^ran [0-9]* KLayout rules' || \
+		{ echo "drc-extra: no deck item in the report"; exit 1; }
 endef
 
 drc-extra-base: gds
