@@ -398,7 +398,8 @@ specification. One breaks a specified result and now has a top-level test;
 three change only when a gated clock runs, which no port shows, and a check of
 the gated clocks now holds them; four change nothing that a port, a register
 read or a required behavior can show, for the reasons below. The sign-off run
-of commit c43c4a0 (m111) catches 26 of 30 and 17 of 20.
+of commit c43c4a0 (m111) catches 26 of 30 and 17 of 20, as do both
+revisions in release-1.1.1.
 
 .. list-table::
    :header-rows: 1

@@ -35,3 +35,9 @@ ci-1.1,a41ebbf,.ci/run on a clean clone (make ci),,,,,,,"passed in 570 s; mutant
 release-1.1-try1,a41ebbf,make -k signoff --release from an empty clone,+0.676 (base),0,+0.023 (base fast),,0,1745324,"base: SIGNOFF FAIL on mutants alone; its lists and views skipped by make -k; the ECO's sign-off stopped on a full disk"
 release-1.1,7bce838,make -k signoff --release from an empty clone: both revisions,+0.676 / +0.677,0,+0.023 (base fast at 40 ps); +0.066 (ECO fast at 60 ps),2 (after placement),0,1745324 / 1747400,"83 min, exit 2: SIGNOFF FAIL ubr and ubr_eco on mutants alone (open); layouts byte for byte route-9 and eco-9; lists, own checks and views pass"
 ci-1.1b,fd1c941,.ci/run on a clean clone (make ci),,,,,,,"passed in 502 s, after the sign-off recipe change; mutants open as listed"
+drc-extra-base-1.1,427ffe3,make drc-extra-base on release 1.1's base GDS (md5 eb9f002a),,,,,0,,"sign-off's drc with the kit's extra rule sets: PASS, 862 rules, no marker, 46 min on 4 threads; the target's own last test looked for the old single extra log and failed, fixed in 2f8b0a6"
+drc-extra-eco-1.1,427ffe3,make drc-extra-eco on release 1.1's ECO GDS (md5 29ab77ab),,,,,0,,"sign-off's drc with the kit's extra rule sets: PASS, 862 rules, no marker, 46 min on 4 threads; same target fix"
+m111,c43c4a0,"signoff --only design,bench,coverage,mutants with run track",,,,,,,"mutants 26 of 30 and 17 of 20 (survivors 7, 9, 29, 30; 100, 107, 109); failed only on the stale pending row, which was removed"
+gs111,de5b9a3,signoff --only gatesim on release 1.1's synthesized and routed netlists,,,,,,,"PASS, 20 of 20: all ten runs, track and the new malformed bursts included, on both netlists"
+ci-1.1.1,20c4d5d,.ci/run on a clean clone (make ci),,,,,,,"passed in 465 s, the gate window check and its self-test included"
+release-1.1.1,2f8b0a6,make -k signoff --release from an empty clone: both revisions,+0.676 / +0.677,0,+0.023 (base fast at 40 ps); +0.066 (ECO fast at 60 ps),2 (after placement),0,1745324 / 1747400,"71 min, exit 0: SIGNOFF PASS ubr and ubr_eco under the release bars, nothing open; mutants 26 of 30 and 17 of 20; final DEFs equal to release 1.1's, GDS geometry equal (strmcmp); lists, own checks and views pass"

@@ -14,8 +14,8 @@ grade and an ECO for the outdoor-cabinet stepping (60 ps of hold margin, a
 
 ![routed layout](runs/ubr_layout.png)
 
-The routed base revision of release 1.1, 2679 x 1675 um core (run route-9,
-which the release run release-1.1 rebuilt byte for byte).
+The routed base revision of release 1.1.1, 2679 x 1675 um core (run route-9,
+which the release runs release-1.1 and release-1.1.1 rebuilt to the same DEF).
 
 ## Releases
 
@@ -23,22 +23,29 @@ which the release run release-1.1 rebuilt byte for byte).
 |---|---|---|---|
 | 1.0 | f6f4815 | first hand-off, both revisions signed off (runs/release_1_0.rst) | `git checkout f6f4815`, then `make -k signoff SIGNOFF_FLAGS=--release` |
 | 1.1 | 7bce838 | area recovery: 9.8% less cell area, 6.8% smaller die, same function; not signed off under the release bars (mutants open, runs/release_1_1.rst) | `git checkout 7bce838`, then `make -k signoff SIGNOFF_FLAGS=--release` |
+| 1.1.1 | 2f8b0a6 | revision 1.1 signed off: the same RTL and layouts, a top-level testbench that catches 26 of 30 drawn mutants, a check of the gated clocks' windows, the kit's extra DRC rules on both revisions (runs/release_1_1_1.rst) | `git checkout 2f8b0a6`, then `make -k signoff SIGNOFF_FLAGS=--release` |
 
 Release 1.1 recovers standard-cell area without a change of function
 (Ponokai-UBR specification, Revision 1.1): the tracker's error angle comes
 from an iterated vectoring CORDIC, C and R share one set of conjugate
 products and one sum, the ramp angle is accumulated, synthesis runs at high
-effort, and the clock tree is planned for the smaller outline.
+effort, and the clock tree is planned for the smaller outline. Release 1.1.1
+is test work on the same RTL and layouts: the mutants that release 1.1's
+testbench left are answered by a new top-level run or a check of the gated
+clocks, or listed with the reason that nothing at a port can show them.
 
 ## Targets and results
 
-Every release 1.1 figure is from run release-1.1 on commit 7bce838 (sign-off
-runs `build/signoff/ubr` and `build/signoff/ubr_eco`, their clock lists and
-own-check reports), whose layouts are byte for byte those of route-9 and
-eco-9 (commit e0ccb2e). Release 1.0's figures are from run release-1.0 on
-commit f6f4815.
+Every release 1.1.1 figure is from run release-1.1.1 on commit 2f8b0a6
+(sign-off runs `build/signoff/ubr` and `build/signoff/ubr_eco`, their clock
+lists and own-check reports), whose layouts are those of release 1.1,
+route-9 and eco-9: the same DEF checksums, and GDS files whose geometry
+strmcmp finds equal (they differ only in the cells' creation dates). The kit's
+extra DRC rules ran on those GDS files in runs drc-extra-base-1.1 and
+drc-extra-eco-1.1. Release 1.0's figures are from run release-1.0 on commit
+f6f4815.
 
-| target | specification | base 1.1 | ECO 1.1 | base 1.0 | ECO 1.0 |
+| target | specification | base 1.1.1 | ECO 1.1.1 | base 1.0 | ECO 1.0 |
 |---|---|---|---|---|---|
 | cell area | at most 1,820,000 um2 (1.1) | 1,745,324 um2 | 1,747,400 um2 | 1,935,959 um2 | 1,940,938 um2 |
 | die area | at most 4,680,000 um2 (1.1), 4,874,000 (1.0) | 4,515,026 um2 | same outline | 4,846,324 um2 | same outline |
@@ -56,10 +63,12 @@ commit f6f4815.
 | symbol rate | at most 240 cycles a symbol | 240 cycles | same RTL | 240 cycles | same RTL |
 | pins, layers, macros | edges, Metal1 to Metal5, grid on TopMetal1, TopMetal2 free | checks pass | frozen | checks pass | frozen |
 | DRC, LVS, antennas | no marker | pass | pass | pass | pass |
+| the kit's extra DRC rules | no marker | 862 rules, none | 862 rules, none | 862 rules, none | 862 rules, none |
 | cell count | about 32,000 estimated; at most 236,000 after trial synthesis | 104,257 synthesized | | 118,209 synthesized | |
 | hold cells | under 10% of the cell area after the ECO | 0.67% | 0.79% | 0.90% | 1.15% |
 | cells moved by the ECO | at most 2% of placed cells | | 0 of 118,646 | | 1 of 135,020 |
-| mutants | 26 of 30 and 14 of 20 caught | 25 of 30, 17 of 20 (open) | same RTL (open) | 26 of 30, 17 of 20 | same RTL |
+| mutants | 26 of 30 and 14 of 20 caught | 26 of 30, 17 of 20 | same RTL and bench | 26 of 30, 17 of 20 | same RTL |
+| gated clocks | lanes gated between bursts; windows in the specification | held in every cycle of 10 runs (`make gate-window-check`) | same RTL | not checked | not checked |
 
 The requirements estimated about 32,000 cells before trial synthesis; the
 specification explains the difference (Ponokai-UBR specification, Size). No
@@ -68,37 +77,39 @@ level, so flat timing across a hierarchy does not apply and was not run.
 
 ## What is closed and what is open
 
-Closed in release 1.1: the area breakdown of release 1.0 by unit and kind
-(`make area-breakdown`, runs/area_1_0.rst); the revised microarchitecture and
-its review (design review, Revision 1.1); the RTL changes with their unit
-benches, the locked top-level testbench passing in every run; a latency
-budget that adds up to the measured 279 cycles; the outline resized from the
-routed cell area; the clock tree planned with its targets derived and held by
-`make clock-tree-check`; the ECO script run unchanged on the new base; SDC
-views that read without the sign-off command's helper and give the same port
-slacks; utilization held within one point of 56% on both sides, the ECO's
-cells included; the IR derivation at the 100 um strap pitch that the
-integration notes require.
+Closed in release 1.1.1:
+
+- Mutants. The new run `track` drives the payload tracker over full and low
+  receive levels, loadings 1 to 10, few loaded subcarriers, phase steps up to
+  86 degrees and a level step under slow smoothing, and fails unless the
+  error angle uses every normalizing shift; it catches survivor 15, the
+  iterated CORDIC's shift. The top-level testbench now catches 26 of 30 drawn
+  mutants and 17 of 20 in control logic (run m111, and both revisions in
+  release-1.1.1). The testbench only grew against release 1.1.
+- Gated clocks. `make gate-window-check` runs the testbench's ten runs in the
+  simulator with a monitor bound into the design and holds the update and
+  lane clocks to the specification's windows in every cycle; its self-test
+  sees five sequencer mutants fail, among them survivors 9, 100 and 109,
+  which change only when a gated clock runs. The specification now gives
+  every edge of both windows, and the `malformed` run sends the one burst
+  shape that no run had (a payload ended by a new probe A).
+- The kit's extra DRC rule sets ran on both revisions' GDS with `make
+  drc-extra-base` and `make drc-extra-eco`: 862 rules, no marker.
+- The notes state what was done without a first person.
 
 Open, and listed rather than hidden:
 
-- Mutants: the locked top-level testbench catches 25 of 30 drawn mutants
-  (83.3%, the bar is 85%), so the mutants check fails in both revisions and
-  stands in `signoff/pending`. The testbench may not change in this release.
-  Survivor 15 (the iterated CORDIC's normalizing shift) is new with the
-  revised RTL and is caught by that unit's bench (tb/unit/ubr_cordic_tb.sv);
-  survivor 9 only keeps the update clock's gate open; 29, 30 and 36 survived
-  release 1.0's bench as well. More seeds of the locked bench's runs catch
-  neither 9 nor 15, unit benches do not count for the check, and an extra
-  top-level bench would not count under the release bars. Release 1.1 is
-  therefore not signed off: under the release bars both verdicts fail on
-  this item alone, and without them both sign-offs give SIGNOFF OPEN with
-  only mutants open (signoff-9, eco-9; release record).
-- The kit's extra DRC rule sets are left out of sign-off for a block over
-  10,000 cells, and were not run on release 1.1's GDS (about two hours each
-  on one core in release 1.0).
+- Surviving mutants, which the bars allow: 7, 9, 29 and 30 of the 30, and
+  100, 107 and 109 of the 20 in control logic. 9, 100 and 109 only keep a
+  gated clock running longer, which no port shows, and the gate window
+  check catches them. 7 (a probe flag's reset), 29 and 30 (the shared
+  vectoring CORDIC's result order) and 107 (the update's commit sampled in
+  every cycle) change nothing that a port, a register read or a required
+  behavior can show; the design review (Release 1.1.1) gives each reason.
 - The SDC views name registers by their flattened names with brackets;
   whether tools other than OpenSTA read them unchanged is untested.
+- The gate window check holds the gates open while `scan_en` is 1, but no
+  run sets `scan_en`, so that rule is not exercised.
 
 ## Building and testing
 
@@ -107,8 +118,8 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the function checks of the sign-off command (lock, design, bench,
-coverage, mutants, and lock and design of the ECO configuration) and the flow
-through global placement with its checks (floorplan and scan targets,
+coverage, mutants, and lock and design of the ECO configuration), the gate
+window check with its self-test, and the flow through global placement with its checks (floorplan and scan targets,
 equivalence of the placed netlist with the RTL, and an early sign-off of the
 constraints).
 
@@ -117,10 +128,13 @@ constraints).
 rebuilds both revisions from a clean checkout to GDS, runs the sign-off
 command on `signoff/ubr.toml` and `signoff/ubr_eco.toml` one after the other,
 then the project's clock lists, own checks and hand-off views of each, whatever
-the verdict. It took 83 minutes on 8 threads in release-1.1 and ended with
-exit 2, because both verdicts fail on the open mutants item. `make eco` builds the ECO
-revision alone from the base's routed database, and `make area-breakdown`
-breaks a routed layout's cell area down by unit and kind. The build folder is
+the verdict. It took 71 minutes on 8 threads in release-1.1.1 and ended with
+exit 0, both revisions signed off. `make eco` builds the ECO
+revision alone from the base's routed database, `make area-breakdown`
+breaks a routed layout's cell area down by unit and kind, and `make
+drc-extra-base` and `make drc-extra-eco` run sign-off's drc check with the
+kit's extra rule sets on a revision's GDS (about 46 minutes each on four
+threads, 10 GB; run them apart from a whole sign-off). The build folder is
 `build/`.
 
 The hand-off views of a revision (GDS, LEF, Liberty at three corners,
