@@ -104,23 +104,28 @@ The kit's extra DRC rules
 Sign-off leaves the kit's extra rule sets out of a release of over 10,000
 cells. ``make drc-extra-base`` and ``make drc-extra-eco`` run sign-off's drc
 check with them, from the committed configuration with only ``extra_rules``
-turned on. They were started early in this session on release 1.1's GDS
-files, which hold the geometry of this release's (above), as runs
-drc-extra-base-1.1 and drc-extra-eco-1.1.
+turned on. They were started early in the session on release 1.1's GDS files,
+which hold this release's geometry (above), as runs drc-extra-base-1.1 and
+drc-extra-eco-1.1, and again from the release's own clone on its GDS files
+once the release run had ended (drc-extra-base-1.1.1 and drc-extra-eco-1.1.1),
+both revisions side by side.
 
-========  ==========  ========  ========================================
-revision  GDS md5     time      result
-========  ==========  ========  ========================================
-base      eb9f002a    46 min    PASS, 862 rules, no marker
-ECO       29ab77ab    46 min    PASS, 862 rules, no marker
-========  ==========  ========  ========================================
+==============================  ========  ==========  ========  ==========================
+run                             revision  GDS md5     time      result
+==============================  ========  ==========  ========  ==========================
+drc-extra-base-1.1 (427ffe3)    base      eb9f002a    46 min    PASS, 862 rules, no marker
+drc-extra-eco-1.1 (427ffe3)     ECO       29ab77ab    46 min    PASS, 862 rules, no marker
+drc-extra-base-1.1.1 (2f8b0a6)  base      aaaac434    45 min    PASS, 862 rules, no marker
+drc-extra-eco-1.1.1 (2f8b0a6)   ECO       8ef48612    45 min    PASS, 862 rules, no marker
+==============================  ========  ==========  ========  ==========================
 
 The extra rule sets now run in six parts beside the main decks, on four
 threads, which took the time from about two hours a revision on one core in
-release 1.0 to 46 minutes. The target's own last test still looked for the
-single log of the older layout of the run folder and failed after sign-off
-had passed; commit 2f8b0a6 looks for the parts' reports and prints the
-deck's rule count.
+release 1.0 to 46 minutes. In the first pair the target's own last test
+still looked for the single log of the older layout of the run folder and
+failed after sign-off had passed; commit 2f8b0a6 looks for the parts'
+reports and prints the deck's rule count, and the second pair ran through
+it to the end.
 
 What was not run
 ----------------

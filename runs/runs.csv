@@ -41,3 +41,6 @@ m111,c43c4a0,"signoff --only design,bench,coverage,mutants with run track",,,,,,
 gs111,de5b9a3,signoff --only gatesim on release 1.1's synthesized and routed netlists,,,,,,,"PASS, 20 of 20: all ten runs, track and the new malformed bursts included, on both netlists"
 ci-1.1.1,20c4d5d,.ci/run on a clean clone (make ci),,,,,,,"passed in 465 s, the gate window check and its self-test included"
 release-1.1.1,2f8b0a6,make -k signoff --release from an empty clone: both revisions,+0.676 / +0.677,0,+0.023 (base fast at 40 ps); +0.066 (ECO fast at 60 ps),2 (after placement),0,1745324 / 1747400,"71 min, exit 0: SIGNOFF PASS ubr and ubr_eco under the release bars, nothing open; mutants 26 of 30 and 17 of 20; final DEFs equal to release 1.1's, GDS geometry equal (strmcmp); lists, own checks and views pass"
+ci-1.1.1b,9b18671,.ci/run on a clean clone (make ci),,,,,,,"passed in 475 s, with the release record"
+drc-extra-base-1.1.1,2f8b0a6,make drc-extra-base on release-1.1.1's base GDS (md5 aaaac434),,,,,0,,"PASS, 862 rules, no marker, 45 min on 4 threads, beside the ECO's"
+drc-extra-eco-1.1.1,2f8b0a6,make drc-extra-eco on release-1.1.1's ECO GDS (md5 8ef48612),,,,,0,,"PASS, 862 rules, no marker, 45 min on 4 threads, beside the base's"

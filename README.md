@@ -41,7 +41,8 @@ Every release 1.1.1 figure is from run release-1.1.1 on commit 2f8b0a6
 lists and own-check reports), whose layouts are those of release 1.1,
 route-9 and eco-9: the same DEF checksums, and GDS files whose geometry
 strmcmp finds equal (they differ only in the cells' creation dates). The kit's
-extra DRC rules ran on those GDS files in runs drc-extra-base-1.1 and
+extra DRC rules ran on the release's GDS files in runs drc-extra-base-1.1.1 and
+drc-extra-eco-1.1.1, and on release 1.1's in drc-extra-base-1.1 and
 drc-extra-eco-1.1. Release 1.0's figures are from run release-1.0 on commit
 f6f4815.
 
@@ -90,11 +91,14 @@ Closed in release 1.1.1:
   simulator with a monitor bound into the design and holds the update and
   lane clocks to the specification's windows in every cycle; its self-test
   sees five sequencer mutants fail, among them survivors 9, 100 and 109,
-  which change only when a gated clock runs. The specification now gives
+  which change only when a gated clock runs. The sign-off command's
+  testbench may not reach inside the design, so the monitor is bound in by
+  this check rather than written into the testbench. The specification now gives
   every edge of both windows, and the `malformed` run sends the one burst
   shape that no run had (a payload ended by a new probe A).
 - The kit's extra DRC rule sets ran on both revisions' GDS with `make
-  drc-extra-base` and `make drc-extra-eco`: 862 rules, no marker.
+  drc-extra-base` and `make drc-extra-eco`: 862 rules, no marker, in 45
+  minutes a revision.
 - The notes state what was done without a first person.
 
 Open, and listed rather than hidden:
@@ -106,6 +110,8 @@ Open, and listed rather than hidden:
   vectoring CORDIC's result order) and 107 (the update's commit sampled in
   every cycle) change nothing that a port, a register read or a required
   behavior can show; the design review (Release 1.1.1) gives each reason.
+- The figure over all modules is at its bar (26 of 30 caught, 26 needed),
+  so one more survivor in a later RTL change would fail the check.
 - The SDC views name registers by their flattened names with brackets;
   whether tools other than OpenSTA read them unchanged is untested.
 - The gate window check holds the gates open while `scan_en` is 1, but no
