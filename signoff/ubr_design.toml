@@ -60,8 +60,3 @@ reason = "every register is a 32-bit word, so the byte address bits are not deco
 [decks]
 extra_rules = false
 
-# POWER
-[power]
-workload = "test=workload"
-from_ns = "traffic_start_ns"
-to_ns = "traffic_end_ns"
