@@ -592,6 +592,99 @@ looked at and left as they are:
 No sharing mux enters the update pipe, and the update latency stays at 279
 cycles (Latency and throughput).
 
+Revision 1.2: power recovery
+----------------------------
+
+Release 1.1.1 draws 93.5 mW in the workload run at the typical corner, and
+most of it in registers that take every clock edge while their unit has no
+work: a burst runs in phases (probe A, probe B, the update pass, the
+payload), and each unit works in only some of them. Revision 1.2 keeps the
+function, the register map, every cycle at the ports and the outline,
+pins, macros and grid of release 1.1, and takes the workload's power to at
+most 75 mW by gating clocks. Each gate is an sg13g2_slgcp_1 behind the
+clock-gate wrapper with ``scan_en`` on its test enable, so that every gate
+is open in shift. A gate is open in cycle ``t`` when it passes the rx_clk
+edge that ends that cycle. Its enable comes from registers, and the cell's
+latch holds it through the clock's high phase.
+
+Phase gates
+^^^^^^^^^^^
+
+A phase gate opens with the first input of its unit and closes a fixed tail
+after the last one, which lets every beat and result in the unit's pipelines
+leave it. Between bursts its flops hold their last values, and no reader
+takes them there without a valid.
+
+==========  =======================  ==================================================
+gate        clocks                   open in cycle ``t`` when, in one of the cycles
+                                     ``t - N`` to ``t``, the unit has an input
+==========  =======================  ==================================================
+probe       ``u_probe``              ``N = 6``: a probe-A or probe-B beat in ``bt``
+slope       ``u_slope``              ``N = LAT_VEC + 3 = 13``: ``est_valid`` with a
+                                     probe-B estimate or probe A's beat 0,
+                                     ``c_done``, ``ps_valid`` or ``ss_valid``
+==========  =======================  ==================================================
+
+Both gates are also open while the rx_clk reset is asserted, as the lane and
+update gates are (Sequencer, u_ctl). The tails follow from the unit
+interfaces:
+
+- The probe unit's beat flags run five stages, and ``ps_valid`` comes from
+  the last in the sixth cycle after the beat's ``bt`` and must fall again in
+  the next edge. ``H`` leaves as an estimate in the fourth cycle, ``C`` with
+  ``c_done`` in the second.
+- The slope unit issues a request to its vectoring CORDIC at most two cycles
+  after the input that brings it (a clash with ``c_done`` and then with
+  ``R``), the result comes ``LAT_VEC`` cycles later, and ``phi_valid`` or
+  ``post_valid`` pulses in the cycle after that and must fall again. The
+  ramp rotator's output leaves ``LAT_SLOPE_ROT`` cycles after its estimate,
+  well inside the same tail. Probe A's other estimates carry nothing for
+  the unit: beat 0 clears the request flags, and ``c_done`` brings ``C``.
+- An abort stops the inputs, and the same tails drain what is in flight. A
+  cut probe never reaches ``ps_valid``.
+
+Both gates are closed for the whole payload and between bursts. The probe
+gate is open for the probe beats and six cycles after each probe, the slope
+gate for probe B and about 30 cycles around it.
+
+Register gates
+^^^^^^^^^^^^^^
+
+A register gate clocks a group of registers that loads under one enable, and
+takes the enable's multiplexers out of the group.
+
+=======================================  ============================================  ===========
+group                                    open in cycle ``t`` when                      registers
+=======================================  ============================================  ===========
+each of the 23 output-buffer entries     ``t`` writes the entry (the sink stalls)      73 each
+the write data row of ``u_lss``          ``t`` has a write request                     64
+the write data row of ``u_bcoef``        ``t`` has a write request                     64
+the write data and field enables of      ``t`` has a write request to the pair         70 each
+each node-table bank pair
+the applied parameter set (``u_ahb``)    a CTRL write with APPLY is executed, or the   169
+                                         rx_clk reset is asserted
+the parameter set in use (``u_ahb``)     ``take_set``, or the rx_clk reset is          169
+                                         asserted
+=======================================  ============================================  ===========
+
+The SRAM rows' address registers stay on the free clock, and so do the
+node-table port's arbiter and request registers, which serve window accesses
+in every phase. Every SRAM is enabled only in a cycle that reads or writes
+it (``A_MEN`` is the registered request), so a closed write row costs the
+macro nothing.
+
+Left as they are
+^^^^^^^^^^^^^^^^
+
+- The lanes and the update pipes already have their phase gates, and each
+  works in most cycles of its phase.
+- The ingress, the sequencer, the tracker and the output register work in
+  every phase or in most payload cycles.
+- The hclk side runs at 50 MHz and draws under 1 mW.
+- Registers behind an SRAM's read data stay on the free clock, because the
+  SRAM's clock pin joins the tree above their leaf net (Floorplan and
+  clocking).
+
 Floorplan and clocking
 ----------------------
 
