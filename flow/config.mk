@@ -28,7 +28,11 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 
 # FLOORPLAN
-# The outline is sized from the synthesized area by the PRE_FLOORPLAN hook.
+# The outline was sized from the synthesized area by the PRE_FLOORPLAN hook up to release 1.1.1.
+# The chip's floorplan holds release 1.1's outline since, so the hook takes the frozen core and
+# only reports the size that the area would have given.
+export UBR_CORE_WIDTH = 2679.36
+export UBR_CORE_HEIGHT = 1674.54
 export UBR_UTILIZATION = 0.56
 export UBR_ASPECT = 1.6
 export UBR_TREE_AND_REPAIR_GROWTH = 0.07

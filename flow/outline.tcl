@@ -49,6 +49,14 @@ utl::info FLW 901 [format "outline: cells %.0f um2, scan growth %.0f um2, placed
     $cell_area $scan_growth $placed_area $macro_area]
 utl::info FLW 902 [format "outline: core %.0f um2, %s x %s um" $core_area $width $height]
 
+# FROZEN OUTLINE
+if {[info exists ::env(UBR_CORE_WIDTH)] && $::env(UBR_CORE_WIDTH) ne ""} {
+    set width [format %.2f $::env(UBR_CORE_WIDTH)]
+    set height [format %.2f $::env(UBR_CORE_HEIGHT)]
+    utl::info FLW 904 [format "outline: frozen core %s x %s um, %.1f%% projected utilization" $width $height \
+        [expr {100.0 * $placed_area / ($width * $height - $macro_area)}]]
+}
+
 # The die adds a thin margin for the rails at the core edge; there is no ring.
 set margin_x $::env(UBR_CORE_MARGIN_X)
 set margin_y $::env(UBR_CORE_MARGIN_Y)
