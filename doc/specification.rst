@@ -506,7 +506,9 @@ scan enable on SCE. Each lane has its own gate, open from the end of the
 update until its last output has left. The update pipes have one gate, open
 from the end of probe A until two cycles after the update's last write, or
 until the reads in flight have drained where the burst ends without an update
-(Sequencer, u_ctl).
+(Sequencer, u_ctl). Revision 1.2 adds phase gates for the probe and slope
+units and register gates for the output buffer, the SRAM write rows and the
+parameter sets (Revision 1.2).
 
 The block is one level, so there is no hierarchy to time flat.
 
@@ -604,8 +606,11 @@ pins, macros and grid of release 1.1, and takes the workload's power to at
 most 75 mW by gating clocks. Each gate is an sg13g2_slgcp_1 behind the
 clock-gate wrapper with ``scan_en`` on its test enable, so that every gate
 is open in shift. A gate is open in cycle ``t`` when it passes the rx_clk
-edge that ends that cycle. Its enable comes from registers, and the cell's
-latch holds it through the clock's high phase.
+edge that ends that cycle. Its enable settles within the cycle and the
+cell's latch holds it through the clock's high phase. The phase gates' enables
+come from registers. The output-buffer entries' enables also depend on
+``m_axis_tready``, so the east port budget covers the path from that port to
+the gates, and timing checks it as a clock-gating setup.
 
 Phase gates
 ^^^^^^^^^^^
@@ -625,9 +630,13 @@ slope       ``u_slope``              ``N = LAT_VEC + 3 = 13``: ``est_valid`` wit
                                      ``c_done``, ``ps_valid`` or ``ss_valid``
 ==========  =======================  ==================================================
 
-Both gates are also open while the rx_clk reset is asserted, as the lane and
-update gates are (Sequencer, u_ctl). The tails follow from the unit
-interfaces:
+Both enables are also high while the rx_clk reset is asserted, as the lane
+and update enables are (Sequencer, u_ctl). The probe enable drives one gate.
+The slope enable drives four, one each for the vectoring CORDIC, the two ramp
+rotators and the rest of the unit, so that each gate sits beside its
+registers and takes the place of a stage of the clock tree; with one gate
+for all 1,997 registers the tree came out 80 ps later than its target (Ponokai-UBR
+physical design, Clock tree). The tails follow from the unit interfaces:
 
 - The probe unit's beat flags run five stages, and ``ps_valid`` comes from
   the last in the sixth cycle after the beat's ``bt`` and must fall again in
@@ -797,6 +806,8 @@ Sequencer, u_ctl:
   after probe B: in the cycle after ``upd_done``.
 - ``take_set``: a pulse with the first beat of probe A (u_ahb moves the
   applied set into use).
+- ``probe_clk_en`` and ``slope_clk_en``: the phase gates' enables, each high
+  in the window of its table (Revision 1.2, Phase gates).
 - ``upd_clk_en``: high from the cycle after the last beat of probe A until
   two cycles after ``upd_done``. Where the burst ends before its update (an
   abort, or the first beat of a new probe A), it stays high until 16 cycles
