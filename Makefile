@@ -136,3 +136,4 @@ include mk/area.mk
 include mk/drc_extra.mk
 include mk/ci.mk
 include mk/gate_window.mk
+include mk/power.mk

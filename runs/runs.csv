@@ -44,3 +44,5 @@ release-1.1.1,2f8b0a6,make -k signoff --release from an empty clone: both revisi
 ci-1.1.1b,9b18671,.ci/run on a clean clone (make ci),,,,,,,"passed in 475 s, with the release record"
 drc-extra-base-1.1.1,2f8b0a6,make drc-extra-base on release-1.1.1's base GDS (md5 aaaac434),,,,,0,,"PASS, 862 rules, no marker, 45 min on 4 threads, beside the ECO's"
 drc-extra-eco-1.1.1,2f8b0a6,make drc-extra-eco on release-1.1.1's ECO GDS (md5 8ef48612),,,,,0,,"PASS, 862 rules, no marker, 45 min on 4 threads, beside the base's"
+power-1.1.1,2f8b0a6 (release 1.1.1's sign-off run),make power-breakdown on the routed base layout,,,,,,,"93.505 mW: flops 49.548 (11,370), clock tree 18.280 and gates 0.012, other logic 18.630, SRAMs 7.034, equal to the run's kind figures; 11 s; the self-test fails its seven doctored inputs"
+power-cts-1.1.1,2f8b0a6 (4_cts.odb),make power-cts: signoff --only power on the clock-tree stage's DEF,,,,,,,"FAIL after 253 s: extraction found no routed net (RCX-0107, nothing extracted out of 118455 nets) once the workload had passed on the stage's netlist; no figure at this stage"
