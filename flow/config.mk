@@ -93,6 +93,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export UBR_SRAM_CLOCK_LEVELS = 2
 export UBR_CLOCK_MAX_FANOUT = 8
 export UBR_SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export UBR_SRAM_CLOCK_REACH = 150
 export HOLD_SLACK_MARGIN = 0.1
 # Repair aims 20% under the slew and load limits, so that extraction after routing stays within them.
 export SLEW_MARGIN = 20

@@ -17,21 +17,37 @@ proc tree_driver_input {net} {
     }
     return ""
 }
+# A net whose driver stands within UBR_SRAM_CLOCK_REACH um of the pin, so that the pin's own
+# buffer adds no long wire to a tree net that clocks registers elsewhere.
+proc driver_reach {net x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            lassign [[$iterm getInst] getLocation] driver_x driver_y
+            return [expr {abs($driver_x - $x) + abs($driver_y - $y) <= $::env(UBR_SRAM_CLOCK_REACH) * $dbu}]
+        }
+    }
+    return 0
+}
 foreach entry $::ubr_sram_clocks {
     lassign $entry name root_name parked_name
     set inst [$block findInst $name]
     set clock_pin [$inst findITerm A_CLK]
     set parked [$block findNet $parked_name]
 
-    # the leaf net of a register on the SRAM's read data, through repair buffers if any
-    set leaf ""
+    # The leaf nets of the registers on the SRAM's read data, through repair buffers if any,
+    # nearest register first. A row's registers can also sit by the read select in the canyon,
+    # and a tree net above a leaf can lie far from the pin.
+    set pin_x [[$clock_pin getBBox] xCenter]
+    set pin_y [[$clock_pin getBBox] yCenter]
+    set leaves {}
     set nets {}
     foreach iterm [$inst getITerms] {
         if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
             lappend nets [$iterm getNet]
         }
     }
-    for {set depth 0} {$depth < 3 && $leaf eq ""} {incr depth} {
+    for {set depth 0} {$depth < 3 && [llength $nets] && ![llength $leaves]} {incr depth} {
         set next {}
         foreach net $nets {
             foreach load [$net getITerms] {
@@ -39,8 +55,9 @@ foreach entry $::ubr_sram_clocks {
                 if {[$load getIoType] ne "INPUT" || [[$cell getMaster] isBlock]} continue
                 set clock [$cell findITerm CLK]
                 if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
-                    set leaf [$clock getNet]
-                    break
+                    lassign [$cell getLocation] x y
+                    lappend leaves [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] [$clock getNet]]
+                    continue
                 }
                 foreach output [$cell getITerms] {
                     if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
@@ -48,28 +65,33 @@ foreach entry $::ubr_sram_clocks {
                     }
                 }
             }
-            if {$leaf ne ""} break
         }
         set nets $next
     }
-    if {$leaf eq ""} {
+    if {![llength $leaves]} {
         utl::error FLW 931 "$name: no register found on its read data"
     }
-    # The highest net within UBR_SRAM_CLOCK_LEVELS above the leaf that still has room for one
-    # more load under the kit's fan-out limit; never the leaf itself.
+
+    # For the nearest leaf that has one, the highest net within UBR_SRAM_CLOCK_LEVELS above it
+    # that still has room for one more load under the kit's fan-out limit and whose driver is
+    # within reach; never the leaf itself.
     set target ""
-    set net $leaf
-    for {set level 1} {$level <= $::env(UBR_SRAM_CLOCK_LEVELS)} {incr level} {
-        set parent [tree_driver_input $net]
-        if {$parent eq "" || [$parent getName] eq $root_name} break
-        set net $parent
-        if {[llength [$net getITerms]] - 1 < $::env(UBR_CLOCK_MAX_FANOUT)} {
-            set target $net
-            set joined $level
+    foreach entry [lsort -integer -index 0 $leaves] {
+        set leaf [lindex $entry 1]
+        set net $leaf
+        for {set level 1} {$level <= $::env(UBR_SRAM_CLOCK_LEVELS)} {incr level} {
+            set parent [tree_driver_input $net]
+            if {$parent eq "" || [$parent getName] eq $root_name} break
+            set net $parent
+            if {[llength [$net getITerms]] - 1 < $::env(UBR_CLOCK_MAX_FANOUT) && [driver_reach $net $pin_x $pin_y]} {
+                set target $net
+                set joined $level
+            }
         }
+        if {$target ne ""} break
     }
     if {$target eq ""} {
-        utl::error FLW 933 "$name: no tree net above [$leaf getName] has room for its clock pin"
+        utl::error FLW 933 "$name: no tree net above the leaves of its read registers has room for its clock pin within reach"
     }
     $clock_pin disconnect
     $clock_pin connect $target
