@@ -56,7 +56,7 @@ LOGIC_CLASSES = [
         "u_ctl.burst_count", "u_ctl.format_count",
     ]),
     ("muxes, shifts and read selects", [
-        "u_egress.beat_out", "u_egress.fifo_mem",
+        "u_egress.beat_out", "u_egress.fifo_mem", "u_egress.g_entry[*].beat_q",
         "u_ntab.rd_data", "u_ntab.win_rdata", "u_ntab.u_pair_*.din_q", "u_ntab.u_pair_*.addr_q",
         "u_ntab.u_pair_*.fen_q", "u_ntab.u_pair_*.u_bank_?.u_macro",
         "u_bcoef.din_q", "u_bcoef.addr_q", "u_bcoef.u_bank.u_macro", "u_lss.din_q", "u_lss.addr_q",
