@@ -238,6 +238,40 @@ against 3.016 ns and 0.477 ns in release 1.0. hclk reaches its registers at 0.89
 trees take 2,672 cells of 38,736 um2, and the SRAM clock pins lead their bank registers by
 0.002 to 0.301 ns.
 
+Clock gates of revision 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Revision 1.2 has 39 gates on rx_clk, 36 of them new (Ponokai-UBR specification,
+Revision 1.2). The tree builder balances each gate's branch against the rest, so the
+deepest branch below a gate sets the whole tree's insertion delay. The gate cell
+(sg13g2_slgcp_1) adds about 0.22 ns at the slow corner and drives one buffer, so a gate
+must take the place of a tree stage, near its registers, and not add one above a wide
+branch:
+
+- With one gate for the slope unit's 1,997 registers, spread over the canyon, the branch
+  below the gate took 1.08 ns and the mean arrival came to 2.055 ns, over the 2.0 ns
+  target (run r12-route-1). The unit now has four gates on one enable, for the vectoring
+  CORDIC (952 registers), each ramp rotator (about 300) and the rest (446), and the mean
+  fell to 1.916 ns (run r12-route-2).
+- The output buffer's 23 entry gates (73 registers each), the SRAM write rows and the
+  parameter sets are small branches and sit 10 levels down the tree.
+- An SRAM clock pin joins the tree above the leaf of its nearest read register, as in
+  release 1.1 up to two levels up, and its own buffer stands beside the driver of the tree
+  net that it joins wherever that driver is more than 150 um from the pin
+  (UBR_SRAM_CLOCK_REACH). In the deeper tree of revision 1.2 the net two levels up can lie
+  hundreds of um away. With the buffer at the pin, a node-table pin joined a trunk net
+  545 um away, and the wire that it added to that net left the pair-0 read registers
+  0.33 ns after the mean (run r12-route-2). Only taking nets whose driver is near the pin
+  left two pins on nets one level up and behind their registers, at -0.068 and -0.017 ns of
+  lead (run r12-route-6). With the buffer beside the driver the long wire is the SRAM's own,
+  which only trims its lead.
+
+The trunk keeps release 1.1's settings. The tree has more cells than release 1.1's, because
+each gate's branch is clustered on its own, but 4,800 of the 10,909 registers are now
+behind gates that are closed for most of the workload, and the tree's power falls with
+their leaves. The figures of the release's tree, its power per gate and subtree, and the
+SRAM leads are in the run records (Ponokai-UBR run records, Release 1.2).
+
 Pins
 ----
 

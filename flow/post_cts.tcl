@@ -17,17 +17,16 @@ proc tree_driver_input {net} {
     }
     return ""
 }
-# A net whose driver stands within UBR_SRAM_CLOCK_REACH um of the pin, so that the pin's own
-# buffer adds no long wire to a tree net that clocks registers elsewhere.
-proc driver_reach {net x y} {
+# Manhattan distance in um from a net's driver to a point in database units.
+proc driver_distance {net x y} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] eq "OUTPUT"} {
             lassign [[$iterm getInst] getLocation] driver_x driver_y
-            return [expr {abs($driver_x - $x) + abs($driver_y - $y) <= $::env(UBR_SRAM_CLOCK_REACH) * $dbu}]
+            return [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
         }
     }
-    return 0
+    return 1e9
 }
 foreach entry $::ubr_sram_clocks {
     lassign $entry name root_name parked_name
@@ -73,8 +72,7 @@ foreach entry $::ubr_sram_clocks {
     }
 
     # For the nearest leaf that has one, the highest net within UBR_SRAM_CLOCK_LEVELS above it
-    # that still has room for one more load under the kit's fan-out limit and whose driver is
-    # within reach; never the leaf itself.
+    # that still has room for one more load under the kit's fan-out limit; never the leaf itself.
     set target ""
     foreach entry [lsort -integer -index 0 $leaves] {
         set leaf [lindex $entry 1]
@@ -83,7 +81,7 @@ foreach entry $::ubr_sram_clocks {
             set parent [tree_driver_input $net]
             if {$parent eq "" || [$parent getName] eq $root_name} break
             set net $parent
-            if {[llength [$net getITerms]] - 1 < $::env(UBR_CLOCK_MAX_FANOUT) && [driver_reach $net $pin_x $pin_y]} {
+            if {[llength [$net getITerms]] - 1 < $::env(UBR_CLOCK_MAX_FANOUT)} {
                 set target $net
                 set joined $level
             }
@@ -91,7 +89,7 @@ foreach entry $::ubr_sram_clocks {
         if {$target ne ""} break
     }
     if {$target eq ""} {
-        utl::error FLW 933 "$name: no tree net above the leaves of its read registers has room for its clock pin within reach"
+        utl::error FLW 933 "$name: no tree net above the leaves of its read registers has room for its clock pin"
     }
     $clock_pin disconnect
     $clock_pin connect $target
@@ -101,6 +99,25 @@ foreach entry $::ubr_sram_clocks {
     set short [string map {. _} [string range $name 0 [string last .u_macro $name]-1]]
     insert_buffer -buffer_cell $::env(UBR_SRAM_CLOCK_BUFFER) -load_pins [get_pins $name/A_CLK] \
         -buffer_name ${short}_clock_buffer -net_name ${short}_clock
+
+    # Where the tree net's driver stands more than UBR_SRAM_CLOCK_REACH um from the pin, the
+    # buffer moves beside that driver, so that the long wire is the SRAM's own and not the tree
+    # net's: a pin joined 545 um away loaded a trunk net and left the registers below it 0.33 ns
+    # after the mean. The legalization below finds the buffer a row.
+    set distance [driver_distance $target $pin_x $pin_y]
+    if {$distance > $::env(UBR_SRAM_CLOCK_REACH)} {
+        foreach iterm [$target getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                lassign [[$iterm getInst] getLocation] driver_x driver_y
+            }
+        }
+        foreach iterm [[$clock_pin getNet] getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                [$iterm getInst] setLocation $driver_x $driver_y
+            }
+        }
+        utl::info FLW 934 [format "%s: clock buffer placed beside the tree net's driver, %.0f um from the pin" $name $distance]
+    }
     utl::info FLW 932 "$name clock pin joins [$target getName] through its own buffer, $joined levels above [$leaf getName]"
 }
 

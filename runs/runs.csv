@@ -46,3 +46,11 @@ drc-extra-base-1.1.1,2f8b0a6,make drc-extra-base on release-1.1.1's base GDS (md
 drc-extra-eco-1.1.1,2f8b0a6,make drc-extra-eco on release-1.1.1's ECO GDS (md5 8ef48612),,,,,0,,"PASS, 862 rules, no marker, 45 min on 4 threads, beside the base's"
 power-1.1.1,2f8b0a6 (release 1.1.1's sign-off run),make power-breakdown on the routed base layout,,,,,,,"93.505 mW: flops 49.548 (11,370), clock tree 18.280 and gates 0.012, other logic 18.630, SRAMs 7.034, equal to the run's kind figures; 11 s; the self-test fails its seven doctored inputs"
 power-cts-1.1.1,2f8b0a6 (4_cts.odb),make power-cts: signoff --only power on the clock-tree stage's DEF,,,,,,,"FAIL after 253 s: extraction found no routed net (RCX-0107, nothing extracted out of 118455 nets) once the workload had passed on the stage's netlist; no figure at this stage"
+r12-route-1,ceed249,"GDS, then sign-off --only power,slack,electrical,placement: revision 1.2 RTL, one slope gate",+0.883,0,+0.037 (fast),,,1722831,"59.6 mW (clock 11.2, flops 28.4, logic 13.9, SRAMs 6.2) against 93.5; rx_clk mean 2.055 ns, over the 2.0 ns target; furthest 0.118 ns"
+r12-route-2,a26d4a9,"as r12-route-1, four slope gates on one enable",+0.813,0,+0.017 (fast),,,1712028,"59.2 mW; rx_clk mean 1.916 ns; pair-0 read registers 0.332 ns after the mean: a node-table clock pin joined a trunk net 545 um away"
+r12-route-3,working tree after a26d4a9,"as r12-route-2, SRAM clock pins above the leaf of the nearest read register",,,,,,,"rx_clk mean 1.919 ns; furthest 0.286 ns: the same trunk net still took the far pin"
+r12-route-4,working tree after a26d4a9,"as r12-route-3, the joined net's driver within 300 um of the pin",+0.879,0,+0.014 (fast),,,1709744,"59.1 mW; rx_clk mean 1.916 ns; furthest 0.182 ns, the pair-0 read registers under the net that took both pair-0 pins"
+r12-route-5,56bc007,"as r12-route-4 with 150 um, sign-off --only slack",+0.801,0,+0.008 (fast),,,,"rx_clk mean 1.915 ns, furthest 0.139 ns; SRAM leads +0.010 to +0.293 ns: clock-tree and clock-lead checks pass"
+signoff-r12a,56bc007,whole sign-off of the base (--record),+0.801,0,+0.008 (fast),,0,1713400,"SIGNOFF FAIL ubr: rtl (the RTL reader left the output buffer as a memory with 23 write clocks) and mutants (23 of 30, 15 of 20); 59.07 mW; utilization 55.28%; the ECO run was stopped"
+r12-route-6,working tree after 0c2f4f1,"GDS, sign-off --only slack: output-buffer entries as registers; SRAM pins only on nets whose driver is in reach, else the nearest",+0.716,0,+0.033 (fast),,,,"rx_clk mean 1.818 ns, furthest 0.146 ns; two SRAM leads negative (-0.068, -0.017 ns), joined one level up: clock-lead check fails"
+r12-route-7,working tree after 0c2f4f1,"as r12-route-6, pins two levels up again, buffer beside the driver of a net more than 150 um away",+0.955,0,+0.038 (fast),,,,"rx_clk mean 1.809 ns, furthest 0.154 ns; SRAM leads +0.125 to +0.219 ns; clock-tree and clock-lead checks pass"
