@@ -71,7 +71,7 @@ endef
 # update gate never closes after its first pass, the lane gates never close, a burst's last
 # payload beat no longer starts the lanes' tail, the update gate closes a cycle early after a
 # dropped burst, a new probe A no longer ends the lanes' window, the probe and slope tails end a
-# cycle early, and the probe gate stays closed in reset. In the probe and slope units, whose
+# cycle early, and the probe or slope gate stays closed in reset. In the probe and slope units, whose
 # windows stay right: ps_valid or post_valid holds once set, which only the check of what is in
 # flight at a close can see. In the register gates: every output-buffer entry loads with each
 # write, or with every edge, the write rows of u_lss and the node-table pairs never close,
@@ -79,7 +79,7 @@ endef
 # never closes.
 GATE_WINDOW_MUTANTS := update_tail lane_gate payload_end drain_tail probe_a_lane \
 	probe_tail slope_tail probe_reset probe_held post_held entry_pointer entry_open lss_write \
-	bcoef_write pair_write applied_load in_use_open
+	bcoef_write pair_write applied_load in_use_open slope_reset
 
 mutant_file.update_tail := rtl/ubr_ctl.sv
 mutant_old.update_tail := end else if (update_tail_q != 5'd0) begin
@@ -106,6 +106,9 @@ mutant_new.slope_tail := localparam logic [3:0] SLOPE_TAIL = 4'(LAT_VEC + 2);
 mutant_file.probe_reset := rtl/ubr_ctl.sv
 mutant_old.probe_reset := assign probe_clk_en = probe_input || probe_tail_q != 3'd0 || !rst_n;
 mutant_new.probe_reset := assign probe_clk_en = probe_input || probe_tail_q != 3'd0;
+mutant_file.slope_reset := rtl/ubr_ctl.sv
+mutant_old.slope_reset := assign slope_clk_en = slope_input || slope_tail_q != 4'd0 || !rst_n;
+mutant_new.slope_reset := assign slope_clk_en = slope_input || slope_tail_q != 4'd0;
 mutant_file.probe_held := rtl/ubr_probe.sv
 mutant_old.probe_held := ps_valid <= valid_q[DEPTH] && type_b_q[DEPTH] && last_q[DEPTH];
 mutant_new.probe_held := ps_valid <= (valid_q[DEPTH] && type_b_q[DEPTH] && last_q[DEPTH]) || ps_valid;
