@@ -3,19 +3,19 @@ ubr,bench_symbol_cycles,240
 ubr,bench_traffic_end_ns,481998
 ubr,bench_traffic_start_ns,222170
 ubr,bench_update_cycles,279
-ubr,cell_area_um2,1.74532e+06
+ubr,cell_area_um2,1.71732e+06
 ubr,core_area_um2,4.4867e+06
 ubr,die_area_um2,4.51503e+06
-ubr,excepted_endpoints,1354
+ubr,excepted_endpoints,1358
 ubr,exceptions,8
-ubr,hold_slack_ns,0.023158
+ubr,hold_slack_ns,0.037549
 ubr,max_delays_ns,8.51
 ubr,period_ns,8.51
-ubr,power_mw,93.505
-ubr,setup_slack_ns,0.676398
-ubr,synth_cells,104247
-ubr,timed_endpoints,51317
-ubr,wire_length_um,5.18255e+06
+ubr,power_mw,60.0005
+ubr,setup_slack_ns,0.954956
+ubr,synth_cells,99178
+ubr,timed_endpoints,51431
+ubr,wire_length_um,5.17005e+06
 ubr_eco,bench_symbol_cycles,240
 ubr_eco,bench_traffic_end_ns,481998
 ubr_eco,bench_traffic_start_ns,222170
