@@ -79,7 +79,21 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(UBR_ECO_SLEW_MARGIN) -cap_margin $::env(UBR_ECO_CAP_MARGIN)
 report_state after_design
+
+# Hold is repaired with added cells, and the base's cells keep their sizes through it. On
+# release 1.2's base a buffer that drives 660 um of wire went from drive 2 to drive 1 here,
+# which the round's estimates passed and sign-off read at 0.82 ns.
+set held {}
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
 repair_timing -hold -hold_margin $::env(UBR_ECO_HOLD_MARGIN) -setup_margin 0.0
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
 report_state after_hold
 foreach inst $tree_cells {
     $inst setDoNotTouch 0

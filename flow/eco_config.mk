@@ -9,11 +9,9 @@ export UBR_ECO_SDC_FILE = $(PROJECT_DIR)/constraints/eco/ubr_eco.sdc
 # REPAIR
 # The round times every corner on one extraction of typical wire values. At sign-off the slow
 # corner's wires carry 12% more capacitance and the fast corner's 12% less (sign-off run 5:
-# 914.8, 816.8 and 718.8 pF), so transitions are repaired 25% under 0.8 ns, and hold 30 ps
+# 914.8, 816.8 and 718.8 pF), so transitions are repaired 15% under 0.8 ns, and hold 30 ps
 # past the 60 ps uncertainty, against the 25 ps by which the round read the fast corner's
-# worst hold end better than sign-off did. A margin of 15% served release 1.1, but on release
-# 1.2's base a sg13g2_buf_1 driving 660 um of wire read 0.82 ns at sign-off, about a quarter
-# over what the round had left under 0.68 ns.
+# worst hold end better than sign-off did.
 export UBR_ECO_HOLD_MARGIN = 0.03
-export UBR_ECO_SLEW_MARGIN = 25
+export UBR_ECO_SLEW_MARGIN = 15
 export UBR_ECO_CAP_MARGIN = 5
