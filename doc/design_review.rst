@@ -485,3 +485,67 @@ window).
 
 Release 1.1's README and pending list named survivor 36, which that run
 caught, and left out 7; the list above is the run's own.
+
+Revision 1.2: power recovery
+----------------------------
+
+Revision 1.2 gates clocks to take the workload's power from 93.5 mW to at
+most 75 mW on release 1.1's outline. The plan's review of the revision
+named the cases below (16 to 21 of the architecture review; 19 concerns the
+chip's floorplan and has no row here).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - 16: window accesses before the first burst and during payload meet a
+       gated node-table port, and wait for ever
+     - blocking
+     - the port's arbiter, request and read registers are never gated. Each
+       bank pair's write data row has a gate of its own, opened by that
+       pair's write request in the cycle of the request, whether the write
+       comes from the update or from the window
+     - the ``ahb`` and ``nodes`` runs against the model; the gate window
+       check holds each pair's write row to its write requests in every
+       cycle of the ten runs, window writes among them
+   * - 17: the mutant draw moves under the RTL change while the bench is
+       locked
+     - serious
+     - nothing in the design or the draw is changed for a mutant. The
+       release's survivors are listed in the pending list with what each
+       changes, and read against the specification below
+     - the mutants check of both revisions in the release run; the gate
+       window self-test, whose 17 mutants each fail it
+   * - 18: a gate that follows the sequencer's phase freezes the last ``H``,
+       the noise terms or an aborted probe's beats, which come out when it
+       opens again
+     - blocking
+     - the phase gates follow the units' own inputs, not the phase. Each
+       opens with an input and closes a fixed tail after the last one, long
+       enough for every result of the unit to leave it and for its pulses to
+       fall (Ponokai-UBR specification, Revision 1.2). An abort stops the
+       inputs and the same tail drains the unit
+     - the ``workload``, ``malformed`` and ``reset_rx`` runs against the
+       model; the gate window check finds both units empty at every close
+       (553 probe and 797 slope closes over the ten runs), and its mutants
+       that close a cycle early or leave a pulse set fail it
+   * - 20: the clock tree's share exists only from the clock-tree stage
+     - moderate
+     - the sign-off power check extracts parasitics from routed wires and
+       stops on the clock-tree stage's layout ("extraction found no routed
+       net", run power-cts-1.1.1). The flow routes this block in under a
+       minute, so each candidate was routed and judged by the power check
+       on its routed layout
+     - runs r12-route-1 to r12-route-5 in the run table, each with its power
+       and clock-tree figures
+   * - 21: the band of 55% to 57% on the frozen outline
+     - moderate
+     - the gates take out the enable multiplexers of 2,017 registers (the
+       output buffer's entries and the parameter sets), and the cell area
+       falls with them; the outline stays release 1.1's
+     - ``make utilization-check`` on both revisions; the area breakdown of
+       the release

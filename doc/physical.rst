@@ -267,9 +267,9 @@ branch:
   which only trims its lead.
 
 The trunk keeps release 1.1's settings. The tree has more cells than release 1.1's, because
-each gate's branch is clustered on its own, but 4,800 of the 10,909 registers are now
-behind gates that are closed for most of the workload, and the tree's power falls with
-their leaves. The figures of the release's tree, its power per gate and subtree, and the
+each gate's branch is clustered on its own, but 9,355 of the 10,909 registers are now
+behind gates (4,326 in release 1.1), most of them closed for most of the workload, and the
+tree's power falls with their leaves. The figures of the release's tree, its power per gate and subtree, and the
 SRAM leads are in the run records (Ponokai-UBR run records, Release 1.2).
 
 Pins

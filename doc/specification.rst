@@ -682,6 +682,42 @@ in every phase. Every SRAM is enabled only in a cycle that reads or writes
 it (``A_MEN`` is the registered request), so a closed write row costs the
 macro nothing.
 
+Power budget
+^^^^^^^^^^^^
+
+The budget starts from release 1.1.1's power by unit and kind (Ponokai-UBR
+run records, Power of release 1.1.1 by unit and kind). Each gate's saving
+was expected from the power of the registers that it clocks and the share of
+cycles in which the gate check finds it open over the workload run: the slope
+gates 11%, the probe gate 19%, each output-buffer entry under 0.1%, the
+write rows 3% to 18%, the parameter sets under 0.1%. The clock tree was
+expected to lose the leaf levels above the 5,029 registers that the new gates
+take, and other logic the toggles behind the probe and slope registers that
+the gates hold. The last column is the release's measured figure (run
+release-1.2).
+
+=============================  ==========  ==========  ========  ========
+line of the breakdown          1.1.1 (mW)  expected    budget    1.2 (mW)
+                                           saving      (mW)
+=============================  ==========  ==========  ========  ========
+slope unit, flops              10.77       9.6         1.2       2.15
+probe unit, flops              3.77        3.1         0.7       1.37
+output buffer, flops           9.06        8.5         0.6       2.55
+AHB and settings, flops        3.43        1.7         1.7       1.72
+SRAM write rows, flops         2.31        2.1         0.2       0.33
+other flops                    20.21       0           20.2      20.24
+clock tree and gates           18.29       5.7         12.6      11.78
+other logic                    18.63       6.8         11.8      13.69
+SRAMs                          7.03        0.3         6.7       6.17
+reserve                                                19.3
+total                          93.50       37.8        75.0      60.00
+=============================  ==========  ==========  ========  ========
+
+The flops behind closed gates draw more than expected, 1.1 to 1.4 uW a
+register, because their data inputs still toggle: the output buffer's
+entries see every beat that passes, and the probe and slope registers the
+estimate stream. The clock tree saves more than expected, other logic less.
+
 Left as they are
 ^^^^^^^^^^^^^^^^
 
@@ -693,6 +729,12 @@ Left as they are
 - Registers behind an SRAM's read data stay on the free clock, because the
   SRAM's clock pin joins the tree above their leaf net (Floorplan and
   clocking).
+- Multipliers and CORDIC rows are not held still by operand isolation. Those
+  of the probe and slope units sit between registers that the phase gates
+  now hold, and those of the lanes and the update pipes work in most cycles
+  of their phase. An isolating gate on each input would cost area in the
+  band of utilization that the outline fixes, for a share of the 18.6 mW of
+  other logic that the gates already take.
 
 Floorplan and clocking
 ----------------------
@@ -737,7 +779,11 @@ unit's spacing assertion that its review asked for. Trial synthesis of that
 RTL counts 104,257 cells, 11,370 of them registers, against 118,209 and
 12,033 for release 1.0 (Ponokai-UBR run records, Release 1.1). The layout
 built from it has a core of 2679.36 x 1674.54 um and a die of 2684.16 x
-1682.10 um. A later RTL change needs a reason from a report, a review or a
+1682.10 um. Revision 1.2's RTL is frozen at commit 0c2f4f1, after the power
+recovery (Revision 1.2). Its synthesis counts 99,188 cells, 11,377 of them
+registers and 39 of them clock gates (36 new); the enable multiplexers that the gates
+replaced account for most of the 5,069 cells fewer. Its layout keeps release
+1.1's core. A later RTL change needs a reason from a report, a review or a
 failing test.
 
 Test

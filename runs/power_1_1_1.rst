@@ -6,8 +6,8 @@ The check runs the workload (test=workload) on the routed base netlist in
 mode func at the typical corner (typ_1p20V_25C), with rx_clk at 8.51 ns and
 hclk at 20 ns. Activity is counted from 222,170 to 481,998 ns of the run,
 and glitches are left out. The check writes the power of every instance to
-``power/instances.tsv`` in its run folder, and we broke that table down by
-unit and by kind with
+``power/instances.tsv`` in its run folder, and that table was broken down
+by unit and by kind with
 
 ::
 
