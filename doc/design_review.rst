@@ -549,3 +549,56 @@ chip's floorplan and has no row here).
        falls with them; the outline stays release 1.1's
      - ``make utilization-check`` on both revisions; the area breakdown of
        the release
+
+The release's draw of mutants moved with the RTL (finding 17). The locked
+testbench catches 26 of the 30 over all modules and 16 of the 20 in control
+logic, with four and two more proved equivalent and one set aside by the
+sign-off command, so both figures pass (86.7% against 85%, 80% against 70%).
+The survivors were read against the specification:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - survivor
+     - what it changes
+     - test or check
+   * - 7: ``est_type_b`` of u_probe is never reset
+     - release 1.1.1's survivor 7: every reader of the estimate stream takes
+       it with ``est_valid``, which is reset
+     - none possible
+   * - 9: the update gate's tail count never runs
+     - the update clock stops right after ``upd_done`` or the drain's start;
+       only the gated clock's window changes
+     - the gate window check (its mutant ``update_tail`` is this change)
+   * - 28: the early angle is taken into ``theta_g`` in every cycle but a
+       final R result
+     - release 1.1.1's survivor 30: the final S result still sets
+       ``theta_g`` in its cycle, the tracker reads it only with
+       ``post_valid``, and a final R result never comes
+     - none possible
+   * - 34: ``last_q[3]`` of u_probe stuck at 1
+     - ``ps_valid`` pulses with every probe-B beat, not only the last, and
+       ``R`` goes to the vectoring CORDIC with each partial sum. The last
+       request is the true one, its result is the one kept, and the slope
+       gates are open through probe B in any case, so only the CORDIC's
+       activity changes
+     - none possible at a port; a weakness of the bench, which does not
+       count ``ps_valid`` pulses
+   * - 100 (control): the lane gates' tail is never seen to end
+     - the lane clocks never stop
+     - the gate window check (its mutant ``lane_gate``)
+   * - 106 (control): the slope enable is low while the rx_clk reset is
+       asserted
+     - the slope gates stay closed in reset; the unit's flops reset
+       asynchronously, so only the clock's window changes
+     - the gate window check (its mutant ``slope_reset``, added for this
+       survivor)
+   * - 109 (control): ``commit`` of the update unit sampled in every cycle
+       of the update clock
+     - release 1.1.1's survivor 107: the node's COMMIT bit and ``bt_node``
+       cannot change while the pass reads ``commit``
+     - none possible
+   * - 111 (control): a payload beat is never seen to end the payload
+     - the lanes' window runs on until the next burst
+     - the gate window check (its mutant ``payload_end``)
