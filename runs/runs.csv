@@ -54,3 +54,6 @@ r12-route-5,56bc007,"as r12-route-4 with 150 um, sign-off --only slack",+0.801,0
 signoff-r12a,56bc007,whole sign-off of the base (--record),+0.801,0,+0.008 (fast),,0,1713400,"SIGNOFF FAIL ubr: rtl (the RTL reader left the output buffer as a memory with 23 write clocks) and mutants (23 of 30, 15 of 20); 59.07 mW; utilization 55.28%; the ECO run was stopped"
 r12-route-6,working tree after 0c2f4f1,"GDS, sign-off --only slack: output-buffer entries as registers; SRAM pins only on nets whose driver is in reach, else the nearest",+0.716,0,+0.033 (fast),,,,"rx_clk mean 1.818 ns, furthest 0.146 ns; two SRAM leads negative (-0.068, -0.017 ns), joined one level up: clock-lead check fails"
 r12-route-7,working tree after 0c2f4f1,"as r12-route-6, pins two levels up again, buffer beside the driver of a net more than 150 um away",+0.955,0,+0.038 (fast),,,,"rx_clk mean 1.809 ns, furthest 0.154 ns; SRAM leads +0.125 to +0.219 ns; clock-tree and clock-lead checks pass"
+rec-1.2,ff99f99,whole sign-off of the base (make -k signoff --record; the ECO part stopped),+0.955,0,+0.038 (fast),,0,1717319,"SIGNOFF PASS ubr: 30 passed; 60.0 mW (flops 28.4, clock 11.8, logic 13.7, SRAMs 6.2); mutants 26 of 30 and 16 of 20; rx_clk 1.809 ns mean, furthest 0.154 ns; utilization 55.41%; worst transition 1.083 ns"
+eco-r12a,89cc110,whole sign-off of the ECO on rec-1.2,+0.954,0,,,0,,"stopped after electrical failed: two pins at 0.820 and 0.818 ns against 0.8 ns, a buffer that hold repair had sized from drive 2 to drive 1; a 25% slew margin (this commit) changed nothing"
+eco-rec-1.2,70a8c32,whole sign-off of the ECO on rec-1.2 (make -k signoff-eco --record),+0.954,0,+0.064 (fast at 60 ps),,0,1719982,"SIGNOFF PASS ubr_eco: 31 passed; 60.0 mW; 372 cells added, 7 resized, none of the base moved; hold cells 0.90%; worst transition 0.754 ns; utilization 55.49%"

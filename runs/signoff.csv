@@ -20,16 +20,16 @@ ubr_eco,bench_symbol_cycles,240
 ubr_eco,bench_traffic_end_ns,481998
 ubr_eco,bench_traffic_start_ns,222170
 ubr_eco,bench_update_cycles,279
-ubr_eco,cell_area_um2,1.7474e+06
+ubr_eco,cell_area_um2,1.71998e+06
 ubr_eco,core_area_um2,4.4867e+06
 ubr_eco,die_area_um2,4.51503e+06
-ubr_eco,excepted_endpoints,1354
+ubr_eco,excepted_endpoints,1358
 ubr_eco,exceptions,8
-ubr_eco,hold_slack_ns,0.06591
+ubr_eco,hold_slack_ns,0.063762
 ubr_eco,max_delays_ns,8.51
 ubr_eco,period_ns,8.51
-ubr_eco,power_mw,93.5356
-ubr_eco,setup_slack_ns,0.677413
-ubr_eco,synth_cells,104247
-ubr_eco,timed_endpoints,51317
-ubr_eco,wire_length_um,5.18454e+06
+ubr_eco,power_mw,60.0173
+ubr_eco,setup_slack_ns,0.954376
+ubr_eco,synth_cells,99178
+ubr_eco,timed_endpoints,51431
+ubr_eco,wire_length_um,5.17308e+06
