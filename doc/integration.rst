@@ -59,27 +59,28 @@ neighbours' registers and the block's see the same mean edge. The insertion
 delays of the routed block, from the clock pin to the registers' and the
 SRAMs' clock pins in functional mode, are below (ns, propagated with the
 sign-off parasitics, half-way between the early and late arrival, from the
-base of sign-off run signoff-9, whose layout release-1.1 rebuilds). The ECO
-revision has the same tree. Release 1.0's tree was later (3.016 ns mean at
-the slow corner, 0.477 ns spread), so the chip's tree must be balanced again
-for release 1.1. The physical notes derive the targets of 2.0 ns and of
-0.17 ns from the mean (Ponokai-UBR physical design, Clock tree).
+base of run rec-1.2, whose layout release-1.2 rebuilds). The ECO revision has
+the same tree. Release 1.2's tree is 0.164 ns earlier than release 1.1's
+(1.973 ns mean at the slow corner), so the chip's tree must be balanced again
+for release 1.2. Release 1.0's tree was later still (3.016 ns). The physical
+notes derive the targets of 2.0 ns and of 0.17 ns from the mean (Ponokai-UBR
+physical design, Clock tree).
 
 ==========  =======  =====================  =====================  =====
 clock       corner   registers              SRAM clock pins        skew
                      min / mean / max       min / mean / max
 ==========  =======  =====================  =====================  =====
-``rx_clk``  slow     1.900 / 1.973 / 2.058  1.691 / 1.821 / 1.980  0.158
-``rx_clk``  typical  1.176 / 1.248 / 1.314  1.065 / 1.156 / 1.253  0.138
-``rx_clk``  fast     0.771 / 0.837 / 0.904  0.711 / 0.779 / 0.857  0.133
-``hclk``    slow     0.891 / 0.898 / 0.904  none                   0.013
-``hclk``    typical  0.601 / 0.606 / 0.611  none                   0.010
-``hclk``    fast     0.434 / 0.438 / 0.444  none                   0.010
+``rx_clk``  slow     1.753 / 1.809 / 1.963  1.609 / 1.679 / 1.730  0.210
+``rx_clk``  typical  1.123 / 1.183 / 1.303  1.048 / 1.087 / 1.155  0.179
+``rx_clk``  fast     0.770 / 0.825 / 0.925  0.732 / 0.753 / 0.824  0.155
+``hclk``    slow     0.831 / 0.841 / 0.847  none                   0.015
+``hclk``    typical  0.553 / 0.563 / 0.568  none                   0.016
+``hclk``    fast     0.396 / 0.407 / 0.412  none                   0.016
 ==========  =======  =====================  =====================  =====
 
 The skew column is the spread of the registers' arrivals. The rx_clk tree
-has 10,902 register sinks and the ten SRAM clock pins, the hclk tree 468
-register sinks. ``make timing-lists`` writes these figures for a sign-off run
+has 10,909 register sinks, 9,355 of them behind its 39 clock gates, and the
+ten SRAM clock pins, the hclk tree 468 register sinks. ``make timing-lists`` writes these figures for a sign-off run
 (``clock_summary.tsv``).
 
 Each clock must run while its reset is released, because the release passes
@@ -307,16 +308,16 @@ The views are written as follows.
   differs between corners, so one view cannot serve all three. Each Liberty
   model is written with the func view of its corner.
 
-  The reference pins of the base layout of release 1.1 (route-9) are the
-  same in both modes and equal those in sign-off's own timing sessions:
+  The reference pins of the base layout of release 1.2 (rec-1.2) are the
+  same in both modes:
 
-  ===============  ===========================================  ===========================================
-  corner           ``rx_clk`` reference pin                     ``hclk`` reference pin
-  ===============  ===========================================  ===========================================
-  slow_1p08V_125C  ``u_track.vec_y[9]$_DFFE_PP_/CLK``           ``u_ahb.u_h.thresh_q[116]$_DFFE_PP1P_/CLK``
-  typ_1p20V_25C    ``u_slope.u_vec.z_q[1][0]$_DFF_P_/CLK``      ``u_ahb.u_h.ahb_hresp$_DFF_PP0_/CLK``
-  fast_1p32V_m40C  ``u_egress.fifo_mem[20][7]$_DFFE_PP_/CLK``   ``u_ahb.u_h.ahb_hreadyout$_DFF_PP1_/CLK``
-  ===============  ===========================================  ===========================================
+  ===============  ==================================================  ==============================================
+  corner           ``rx_clk`` reference pin                            ``hclk`` reference pin
+  ===============  ==================================================  ==============================================
+  slow_1p08V_125C  ``u_ahb.u_rx.applied_thresh[39]$_DFF_PP1_/CLK``     ``u_ahb.u_h.thresh_q[18]$_DFFE_PP0P_/CLK``
+  typ_1p20V_25C    ``g_lane[0].u_lane.d_q_s14[7]$_DFF_P_/CLK``         ``u_ahb.u_h.cmd_set[10]$_DFFE_PP_/CLK``
+  fast_1p32V_m40C  ``u_egress.g_entry[21].beat_q[4]$_DFF_P_/CLK``      ``u_ahb.u_h.ahb_hrdata[6]$_DFFE_PP_/CLK``
+  ===============  ==================================================  ==============================================
 
   On the ECO layout, whose rerouted nets change the extraction a little, the
   helper can pick other registers; the ECO's views name the pins that its own
