@@ -605,7 +605,9 @@ function, the register map, every cycle at the ports and the outline,
 pins, macros and grid of release 1.1, and takes the workload's power to at
 most 75 mW by gating clocks. Each gate is an sg13g2_slgcp_1 behind the
 clock-gate wrapper with ``scan_en`` on its test enable, so that every gate
-is open in shift. A gate is open in cycle ``t`` when it passes the rx_clk
+is open in shift. Every gate is instantiated in the RTL, and synthesis infers
+none, so the sign-off's equivalence and RTL checks see the same gates in the
+RTL and in the netlist. A gate is open in cycle ``t`` when it passes the rx_clk
 edge that ends that cycle. Its enable settles within the cycle and the
 cell's latch holds it through the clock's high phase. The phase gates' enables
 come from registers. The output-buffer entries' enables also depend on
