@@ -57,3 +57,4 @@ r12-route-7,working tree after 0c2f4f1,"as r12-route-6, pins two levels up again
 rec-1.2,ff99f99,whole sign-off of the base (make -k signoff --record; the ECO part stopped),+0.955,0,+0.038 (fast),,0,1717319,"SIGNOFF PASS ubr: 30 passed; 60.0 mW (flops 28.4, clock 11.8, logic 13.7, SRAMs 6.2); mutants 26 of 30 and 16 of 20; rx_clk 1.809 ns mean, furthest 0.154 ns; utilization 55.41%; worst transition 1.083 ns"
 eco-r12a,89cc110,whole sign-off of the ECO on rec-1.2,+0.954,0,,,0,,"stopped after electrical failed: two pins at 0.820 and 0.818 ns against 0.8 ns, a buffer that hold repair had sized from drive 2 to drive 1; a 25% slew margin (this commit) changed nothing"
 eco-rec-1.2,70a8c32,whole sign-off of the ECO on rec-1.2 (make -k signoff-eco --record),+0.954,0,+0.064 (fast at 60 ps),,0,1719982,"SIGNOFF PASS ubr_eco: 31 passed; 60.0 mW; 372 cells added, 7 resized, none of the base moved; hold cells 0.90%; worst transition 0.754 ns; utilization 55.49%"
+release-1.2,b1fbea9,make -k signoff --release from an empty clone: both revisions,+0.955 / +0.954,0,+0.038 (fast) / +0.064 (fast at 60 ps),,0,1717319 / 1719982,"exit 0 after 4,615 s; SIGNOFF PASS ubr (30 passed) and ubr_eco (31 passed), nothing open; DEFs equal to rec-1.2 and eco-rec-1.2 (ce811116, 46241791); 60.0 mW in both; mutants 26 of 30 and 16 of 20"
