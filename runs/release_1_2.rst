@@ -162,7 +162,18 @@ each (18 in all). The figure over all modules stands at its bar.
 The kit's extra DRC rules
 -------------------------
 
-``make drc-extra-base`` and ``make drc-extra-eco`` were started in the release's clone on its GDS files after the release run ended; their result is recorded when they end.
+``make drc-extra-base`` and ``make drc-extra-eco`` ran in the release's
+clone on its GDS files (md5 ``5d0def72`` and ``46300a52``) after the release
+run ended, side by side on four threads each. Both passed: 862 KLayout rules,
+no marker, 2,965 and 2,963 s (runs drc-extra-base-1.2 and
+drc-extra-eco-1.2).
+
+::
+
+  PASS  drc          3 of 3 items passed, 2961 s
+  ran 862 KLayout rules; markers in .../signoff/drc_extra_base/drc
+  PASS  drc          3 of 3 items passed, 2959 s
+  ran 862 KLayout rules; markers in .../signoff/drc_extra_eco/drc
 
 Not checked
 -----------

@@ -58,3 +58,6 @@ rec-1.2,ff99f99,whole sign-off of the base (make -k signoff --record; the ECO pa
 eco-r12a,89cc110,whole sign-off of the ECO on rec-1.2,+0.954,0,,,0,,"stopped after electrical failed: two pins at 0.820 and 0.818 ns against 0.8 ns, a buffer that hold repair had sized from drive 2 to drive 1; a 25% slew margin (this commit) changed nothing"
 eco-rec-1.2,70a8c32,whole sign-off of the ECO on rec-1.2 (make -k signoff-eco --record),+0.954,0,+0.064 (fast at 60 ps),,0,1719982,"SIGNOFF PASS ubr_eco: 31 passed; 60.0 mW; 372 cells added, 7 resized, none of the base moved; hold cells 0.90%; worst transition 0.754 ns; utilization 55.49%"
 release-1.2,b1fbea9,make -k signoff --release from an empty clone: both revisions,+0.955 / +0.954,0,+0.038 (fast) / +0.064 (fast at 60 ps),,0,1717319 / 1719982,"exit 0 after 4,615 s; SIGNOFF PASS ubr (30 passed) and ubr_eco (31 passed), nothing open; DEFs equal to rec-1.2 and eco-rec-1.2 (ce811116, 46241791); 60.0 mW in both; mutants 26 of 30 and 16 of 20"
+drc-extra-base-1.2,b1fbea9,make drc-extra-base on release-1.2's base GDS (md5 5d0def72),,,,,0,,"PASS, 862 rules, no marker, 49 min on 4 threads, beside the ECO's"
+drc-extra-eco-1.2,b1fbea9,make drc-extra-eco on release-1.2's ECO GDS (md5 46300a52),,,,,0,,"PASS, 862 rules, no marker, 49 min on 4 threads, beside the base's"
+ci-1.2,0dbeafa,.ci/run on a clean clone (make ci),,,,,,,"passed in 747 s; the gate window self-test sees 18 mutants fail"

@@ -43,7 +43,9 @@ commits.
 Every release 1.2 figure is from run release-1.2 on commit b1fbea9 (sign-off
 runs `build/signoff/ubr` and `build/signoff/ubr_eco`, their clock lists,
 own-check reports and `make power-breakdown`), which rebuilt the layouts of
-runs rec-1.2 and eco-rec-1.2 to the same DEF checksums. The kit's extra DRC rules run on the release's GDS files in runs drc-extra-base-1.2 and drc-extra-eco-1.2 (see What is closed and what is open).
+runs rec-1.2 and eco-rec-1.2 to the same DEF checksums. The kit's extra
+DRC rules ran on the release's GDS files in runs drc-extra-base-1.2 and
+drc-extra-eco-1.2.
 Release 1.1.1's figures are from run release-1.1.1 on commit 2f8b0a6.
 
 | target | specification | base 1.2 | ECO 1.2 | base 1.1.1 | ECO 1.1.1 |
@@ -66,7 +68,7 @@ Release 1.1.1's figures are from run release-1.1.1 on commit 2f8b0a6.
 | symbol rate | at most 240 cycles a symbol | 240 cycles | same RTL | 240 cycles | same RTL |
 | pins, layers, macros, grid | release 1.1's, frozen | checks pass | frozen | checks pass | frozen |
 | DRC, LVS, antennas | no marker | pass | pass | pass | pass |
-| the kit's extra DRC rules | no marker | running at this commit | running at this commit | 862 rules, none | 862 rules, none |
+| the kit's extra DRC rules | no marker | 862 rules, none | 862 rules, none | 862 rules, none | 862 rules, none |
 | cell count | about 32,000 estimated; at most 236,000 after trial synthesis | 99,178 synthesized | | 104,257 synthesized | |
 | hold cells | under 10% of the cell area after the ECO | 0.75% | 0.90% | 0.67% | 0.79% |
 | cells moved by the ECO | at most 2% of placed cells | | 0 of 114,378 | | 0 of 118,646 |
@@ -103,6 +105,9 @@ Closed in release 1.2:
   mutants fail. The scan shift check shifts through all eight chains with
   the 39 gates in the netlist.
 - Mutants: the new draw passes (26 of 30, 16 of 20).
+- The kit's extra DRC rule sets ran on both revisions' release GDS with `make
+  drc-extra-base` and `make drc-extra-eco`: 862 rules, no marker, in 49
+  minutes each on four threads, side by side.
 
 Open, and listed rather than hidden:
 
