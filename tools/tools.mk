@@ -19,6 +19,12 @@ run_synthesis = rm -rf $(2) && mkdir -p $(3) && \
 	SYNTH_NETLIST=$(abspath $(1)).tmp \
 	$(SYNTHESIS) tools/synth.tcl > $(4) 2>&1 && mv $(1).tmp $(1) || { tail -20 $(4); exit 1; }
 
+# $(call run_delta_synthesis,rtl,top,masters,netlist,log)
+# The metal revision's delta, mapped onto the spares' masters alone.
+run_delta_synthesis = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 DELTA_FILE=$(abspath $(1)) DELTA_TOP=$(2) \
+	DELTA_MASTERS="$(3)" DELTA_NETLIST=$(abspath $(4)).tmp \
+	$(SYNTHESIS) tools/synth_delta.tcl > $(5) 2>&1 && mv $(4).tmp $(4) || { tail -20 $(5); exit 1; }
+
 # PLACE AND ROUTE
 # The flow's own make runs every step with the place-and-route tool in place of OpenROAD.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
