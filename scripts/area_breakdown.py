@@ -23,8 +23,10 @@ CLOCK_NAME = re.compile(r"^(clkbuf_|clkload)|_clock_buffer")
 HOLD_NAME = re.compile(r"^hold\d+$")
 REPAIR_NAME = re.compile(r"^(rebuffer|fanout|load_slew|wire|split|input|output|max_cap)\d+$")
 CLOCK_PIN = re.compile(r"(^|_)CLK$")
+SPARE_NAME = re.compile(r"^spare_")
 
-KINDS = ["flops", "logic", "clock tree", "hold cells", "repair buffers", "tie cells", "antenna cells", "decap cells"]
+KINDS = ["flops", "logic", "clock tree", "hold cells", "repair buffers", "tie cells", "antenna cells", "decap cells",
+         "spare cells"]
 ATTRIBUTED_KINDS = {"logic", "hold cells", "repair buffers", "tie cells"}
 
 # LOGIC CLASSES
@@ -78,6 +80,7 @@ SPLIT_UNITS = ("u_coef", "u_slope", "u_track")
 
 CLOCK_GROUP = "(clock)"
 UNLOADED_GROUP = "(unloaded)"
+SPARES = "spares"
 PSEUDO_UNITS = {CLOCK_GROUP: "clock tree", UNLOADED_GROUP: "unloaded"}
 TOLERANCE = 0.01
 
@@ -437,10 +440,17 @@ def analyse(netlist, components, lefs):
                 loads[net].append(("port", port))
 
     # Kinds
+    # Spare cells are a kind of their own, whatever their master, with the flops, logic and the
+    # rest (ties, buffers, delay cells) told apart for the unit table.
+    spare_column = {}
     for name, master, _ in netlist.instances:
         if role[name] == "macro":
             continue
-        if CLOCK_NAME.search(name) or role[name] == "gate":
+        if SPARE_NAME.match(name):
+            kind = "spare cells"
+            spare_column[name] = 0 if role[name] == "flop" else \
+                2 if TIE_MASTER.match(master) or master.startswith("sg13g2_buf_") or DELAY_MASTER.match(master) else 1
+        elif CLOCK_NAME.search(name) or role[name] == "gate":
             kind = "clock tree"
         elif TIE_MASTER.match(master):
             kind = "tie cells"
@@ -489,10 +499,11 @@ def analyse(netlist, components, lefs):
         return group_index[group]
     clock_id = group_id(CLOCK_GROUP)
     unloaded_id = group_id(UNLOADED_GROUP)
+    # Spare flops form one group, which takes the logic on their scan and enable pins.
     flop_group = {}
     for name in netlist_names:
         if role[name] == "flop":
-            flop_group[name] = group_id(register_group(name))
+            flop_group[name] = group_id(SPARES if SPARE_NAME.match(name) else register_group(name))
         elif role[name] == "macro":
             flop_group[name] = group_id(name)
         elif role[name] == "gate":
@@ -589,6 +600,7 @@ def analyse(netlist, components, lefs):
         "group_names": group_names,
         "share": share,
         "broken": broken,
+        "spare_column": spare_column,
     }
 
 
@@ -627,6 +639,8 @@ def summarise(result):
                 if kind == "logic":
                     classes[logic_class(group)][0] += fraction
                     classes[logic_class(group)][1] += area * fraction
+        elif kind == "spare cells":
+            units[SPARES][result["spare_column"][name]] += area
         else:
             units[kind][2] += area
 
@@ -666,10 +680,9 @@ def report(result, total, kinds, units, parts, groups, classes, top, layout, sec
     area = lambda value: f"{value:,.0f}"
 
     # By unit
-    order = sorted((unit for unit in units if unit not in ("clock tree", "antenna cells", "decap cells",
-                                                           "unloaded", "ports")),
-                   key=lambda unit: -sum(units[unit]))
-    order += [unit for unit in ("ports", "unloaded", "clock tree", "antenna cells", "decap cells") if unit in units]
+    trailing = (SPARES, "ports", "unloaded", "clock tree", "antenna cells", "decap cells")
+    order = sorted((unit for unit in units if unit not in trailing), key=lambda unit: -sum(units[unit]))
+    order += [unit for unit in trailing if unit in units]
     header = ["unit", "flops", "logic", "buffers, hold, ties", "total", "% of cells"]
     rows = []
     tsv["units"] = [["unit", "flops_um2", "logic_um2", "buffers_hold_ties_um2", "total_um2", "percent"]]
@@ -681,7 +694,7 @@ def report(result, total, kinds, units, parts, groups, classes, top, layout, sec
                              percent(flops + logic + other, total)])
     sums = [sum(units[unit][column] for unit in units) for column in range(3)]
     rows.append(["total", area(sums[0]), area(sums[1]), area(sums[2]), area(sum(sums)), "100.00"])
-    text.append(f"Standard-cell area by unit, {area(total)} um2 (flops, clock tree and antenna cells exact, the rest by fan-out)\n")
+    text.append(f"Standard-cell area by unit, {area(total)} um2 (flops, clock tree, spare and antenna cells exact, the rest by fan-out)\n")
     text.append(render(rows, header))
 
     # Second level
@@ -705,7 +718,7 @@ def report(result, total, kinds, units, parts, groups, classes, top, layout, sec
     tsv["kinds"] = [["kind", "cells", "area_um2", "percent"]]
     for kind in KINDS:
         count, value = kinds[kind]
-        if count == 0 and kind == "decap cells":
+        if count == 0 and kind in ("decap cells", "spare cells"):
             continue
         rows.append([kind, f"{count:,}", area(value / 1e6), percent(value / 1e6, total)])
         tsv["kinds"].append([kind, str(count), f"{value / 1e6:.3f}", percent(value / 1e6, total)])

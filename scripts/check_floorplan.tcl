@@ -295,6 +295,7 @@ proc unreset {inst} {
 set problems {}
 set lengths [dict create]
 set chained [dict create]
+set chain_ends [dict create]
 for {set chain 0} {$chain < 8} {incr chain} {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -331,6 +332,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     if {$last ne "" && [first_stage $last]} { lappend problems "chain $chain ends on the synchronizer stage [$last getName]" }
     if {$last ne "" && [unreset $last]} { lappend problems "chain $chain ends on [$last getName], which has no reset" }
+    if {$last ne ""} { dict set chain_ends [$last getName] $chain }
     dict lappend lengths [lindex $clocks 0] $length
     puts [format "     chain %d: %s, %d flops, last %s" $chain [join $clocks ,] $length [expr {$last eq "" ? "-" : [$last getName]}]]
 }
@@ -383,6 +385,123 @@ foreach inst [$block getInsts] { if {[string match *gcp* [[$inst getMaster] getN
 if {$reached < $flops + $gates} { lappend problems "scan_en reaches $reached of [expr {$flops + $gates}] scan enables" }
 verdict scan_enable [expr {![llength $problems]}] [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : \
     "a buffer tree of fan-out 8 or less reaches all $reached scan enables"}]
+
+# SPARE CELLS
+# Spares are named spare_<group>_<kind>_<index>, with group c<NN> for a cluster and k<C>_<NN>
+# for a group in macro channel C. Each must be fixed, its master must be of its kind, and each
+# spare flop must sit inside a chain, never at its end.
+set spare_masters {
+    nand2 {^sg13g2_nand2_[0-9]+$} nor2 {^sg13g2_nor2_[0-9]+$} inv {^sg13g2_inv_[0-9]+$}
+    and2 {^sg13g2_and2_[0-9]+$} or2 {^sg13g2_or2_[0-9]+$} xor2 {^sg13g2_xor2_[0-9]+$}
+    mux2 {^sg13g2_mux2_[0-9]+$} aoi21 {^sg13g2_a21oi_[0-9]+$} oai21 {^sg13g2_o21ai_[0-9]+$}
+    buf {^sg13g2_buf_[0-9]+$} delay {^sg13g2_dlygate} flop {^sg13g2_sdf}
+    tiehi {^sg13g2_tiehi$} tielo {^sg13g2_tielo$}
+}
+set problems {}
+set unfixed {}
+set spares {}
+set make_up [dict create]
+set kind_counts [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    if {![regexp {^spare_(c[0-9]+|k[0-9]+_[0-9]+)_([a-z0-9]+)_[0-9]+$} $name -> group kind] ||
+        ![dict exists $spare_masters $kind]} {
+        lappend problems "cannot parse the spare name $name"
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp [dict get $spare_masters $kind] $master]} { lappend problems "$name is $master, which is no $kind" }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend unfixed "$name is [$inst getPlacementStatus]" }
+    dict incr kind_counts $kind
+    dict set make_up $group $kind [expr {[dict exists $make_up $group $kind] ? [dict get $make_up $group $kind] + 1 : 1}]
+    lappend spares [list $inst $group $kind]
+}
+
+# Groups of the same make-up are printed together.
+set clusters 0
+set channel_groups 0
+set alike [dict create]
+foreach group [lsort -dictionary [dict keys $make_up]] {
+    if {[string match c* $group]} { incr clusters } else { incr channel_groups }
+    set cells {}
+    foreach kind [dict keys $spare_masters] {
+        if {[dict exists $make_up $group $kind]} { lappend cells "$kind [dict get $make_up $group $kind]" }
+    }
+    dict lappend alike [list [string index $group 0] [join $cells ", "]] $group
+}
+dict for {signature groups} $alike {
+    lassign $signature type cells
+    puts [format "     %s %s to %s (%d): %s" [expr {$type eq "c" ? "clusters" : "channel groups"}] \
+        [lindex $groups 0] [lindex $groups end] [llength $groups] $cells]
+}
+if {$clusters == 0} { lappend problems "no spare cluster" }
+if {$channel_groups == 0} { lappend problems "no spare group in the macro channels" }
+verdict spares [expr {![llength $problems]}] [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : \
+    "[llength $spares] cells in $clusters clusters and $channel_groups channel groups, [join [lmap kind [dict keys $spare_masters] {
+        list $kind [expr {[dict exists $kind_counts $kind] ? [dict get $kind_counts $kind] : 0}]}] {, }]"}]
+verdict spare_fixed [expr {[llength $spares] && ![llength $unfixed]}] [expr {[llength $unfixed] ? \
+    "[llength $unfixed] spares not fixed: [join [lrange $unfixed 0 4] {; }]" : "all [llength $spares] spares fixed"}]
+
+set problems {}
+set flops 0
+foreach spare $spares {
+    lassign $spare inst group kind
+    if {$kind ne "flop"} continue
+    incr flops
+    set name [$inst getName]
+    if {![dict exists $chained $name]} {
+        lappend problems "spare flop $name is in no chain"
+    } elseif {[dict exists $chain_ends $name]} {
+        lappend problems "spare flop $name ends chain [dict get $chain_ends $name]"
+    }
+    if {[clock_root $inst] ni {rx_clk hclk}} { lappend problems "spare flop $name is clocked from {[clock_root $inst]}" }
+}
+if {$flops == 0} { lappend problems "no spare flop" }
+verdict spare_chains [expr {![llength $problems]}] [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : \
+    "$flops spare flops, each inside a chain and none at its end"}]
+
+# Inputs other than the clock and scan pins are held by the group's own tie cells, resets high
+# and the rest low, at most 8 inputs on a tie; outputs other than a flop's Q drive nothing.
+set problems {}
+set tied 0
+foreach spare $spares {
+    lassign $spare inst group kind
+    if {$kind in {tiehi tielo}} {
+        set net [[$inst findITerm [expr {$kind eq "tiehi" ? "L_HI" : "L_LO"}]] getNet]
+        set loads 0
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+        }
+        if {$loads > 8} { lappend problems "[$inst getName] holds $loads inputs" }
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && !($kind eq "flop" && $pin eq "Q")} {
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal]} { lappend problems "[$inst getName] $pin drives [[$load getInst] getName]"; break }
+                }
+            }
+            continue
+        }
+        if {![$iterm isInputSignal] || $pin in {CLK SCE SCD}} continue
+        set level [expr {$pin eq "RESET_B" ? "hi" : "lo"}]
+        set driver ""
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [[$other getInst] getName] } }
+        }
+        if {![regexp "^spare_${group}_tie${level}_\[0-9\]+\$" $driver]} {
+            lappend problems "[$inst getName] $pin is not held by a tie$level of $group"
+        } else {
+            incr tied
+        }
+    }
+}
+verdict spare_pins [expr {[llength $spares] && ![llength $problems]}] [expr {[llength $problems] ? \
+    [join [lrange $problems 0 9] "; "] : "$tied inputs held by their groups' tie cells, outputs open"}]
 
 # ROUTING LAYERS
 # Signals within Metal1 to Metal5 by the flow settings and in the layout, nothing on TopMetal2.

@@ -25,7 +25,7 @@ PORTS = "output ports"
 UNLOADED = "unloaded"
 CLOCK_PINS = "logic on clock pins"
 PHYSICAL = "fill and antenna cells"
-PSEUDO_UNITS = (PORTS, CLOCK_PINS, UNLOADED, PHYSICAL)
+PSEUDO_UNITS = (area.SPARES, PORTS, CLOCK_PINS, UNLOADED, PHYSICAL)
 KINDS = ["flops", "clock gates", "clock tree", "other logic", "SRAMs"]
 PHYSICAL_MASTER = re.compile(r"^sg13g2_(fill|decap|antenna)")
 SRAM_BUFFER_NAME = re.compile(r"_clock_buffer\d*$")
@@ -258,6 +258,8 @@ def analyse(rows, netlist, components, lefs, clocks):
             share = {area.unit_of(group): 1.0}
             group_power[group][0] += 1
             group_power[group][1] += total
+        elif result["kind_of"].get(name) == "spare cells":
+            kind, share = "other logic", {area.SPARES: 1.0}
         elif result["kind_of"].get(name) in area.ATTRIBUTED_KINDS:
             kind = "other logic"
             share = collections.defaultdict(float)
@@ -365,6 +367,9 @@ def report(result, figures, check, table_sum, top, sources, seconds):
                 "area breakdown, among the register groups, SRAM inputs and output ports that each cell reaches,\n"
                 "in proportion to its loads. Logic on a clock gate's enable goes with the gate's flops. Logic that\n"
                 "reaches output ports or clock pins, and cells that reach nothing, stand in rows of their own.\n")
+    if area.SPARES in units:
+        text.append("Spare cells stand in a row of their own too, with their flops' share of the clock tree and the\n"
+                    "logic on the flops' scan and enable pins.\n")
 
     # By kind
     header = ["kind", "cells", "mW", "%"]
