@@ -72,7 +72,13 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Spare clusters on a grid of at most 215 um, so that every register is within about 150 um
+# of one, and groups every 200 um along the macro channels. The physical notes derive both.
+export UBR_SPARES_TCL = $(FLOW_DIR)/spares.tcl
+export UBR_SPARE_PITCH = 215
+export UBR_SPARE_CHANNEL_PITCH = 200
 export PRE_RESIZE_TCL = $(FLOW_DIR)/sram_outputs.tcl
+export UBR_RESET_TREE_TCL = $(FLOW_DIR)/reset_tree.tcl
 export UBR_SRAM_OUTPUT_REACH = 40
 export UBR_SYNC_FIRST_STAGE = *sync_stage1_q*
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
@@ -94,7 +100,10 @@ export UBR_SRAM_CLOCK_LEVELS = 2
 export UBR_CLOCK_MAX_FANOUT = 8
 export UBR_SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export UBR_SRAM_CLOCK_REACH = 150
-export HOLD_SLACK_MARGIN = 0.1
+# The SRAM input hold paths read up to 0.1 ns worse after extraction than the repair's
+# estimate: with 0.1 ns the spare-cell base left u_bcoef A_ADDR[5] 0.9 ps short at the fast
+# corner (runs r13-base-1 and -2), with 0.12 ns every end holds (r13-hold-1).
+export HOLD_SLACK_MARGIN = 0.12
 # Repair aims 20% under the slew and load limits, so that extraction after routing stays within them.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20

@@ -57,6 +57,14 @@ foreach net [$block getNets] {
     dict set base_nets [$net getName] [lsort $pins]
 }
 
+# SPARES
+# The ECO uses no spare, and repair may neither size nor buffer one.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # CLOCK TREE
 # The tree is frozen: its nets and the cells that drive them are kept out of repair.
 set tree_cells {}

@@ -6,6 +6,10 @@ set dbu [$block getDbUnitsPerMicron]
 # A quick placement without timing gives the flops the places that the chains follow.
 log_cmd global_placement -density [place_density_with_lb_addon]
 
+# SPARE CELLS
+# Placed now, so that their flops join the chains and the timing placement works round them.
+source $::env(UBR_SPARES_TCL)
+
 # FLOPS BY CLOCK
 # Clock gates pass their clock on, so gated registers belong to the clock at their root.
 source $::env(UBR_SCAN_CHAINS)

@@ -36,3 +36,4 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 940 "moved $moved cells on SRAM output nets next to their pins"
+source $::env(UBR_RESET_TREE_TCL)
