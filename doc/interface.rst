@@ -110,7 +110,7 @@ Register map
 =================  ===============  ======  ====  ============  ===========================================
 offset             name             access  side  reset         content
 =================  ===============  ======  ====  ============  ===========================================
-0x0000             ID               RO      hclk  0x55425201    block identifier
+0x0000             ID               RO      hclk  see below     block identifier, by revision
 0x0004             CTRL             WO      rx                  bit 0 APPLY: hand ALPHA and THRESH to rx_clk
 0x0008             STATUS           R/W1C   hclk  0             bit 0 BURST, bit 1 FORMAT, bit 2 LOST, bit 3 RXRST (RO)
 0x000C             IRQ_ENABLE       RW      hclk  0             bits 2:0 enable STATUS bits 2:0 onto irq
@@ -121,10 +121,21 @@ offset             name             access  side  reset         content
 0x0020             LAST_BURST       RO      rx    0             bits 3:0 node of the last update, 31:16 update count
 0x0024             LAST_TOFF        RO      rx    0             bits 15:0 ``toff_data`` of the last burst
 0x0028             LAST_SIGMA2      RO      rx    0             bits 23:0 ``sigma2`` of the last update
-0x002C             FORMAT_COUNT     RO      rx    0             bits 15:0 malformed symbols, saturating
+0x002C             FORMAT_COUNT     RO/WC   rx    0             bits 15:0 malformed symbols, saturating
 0x0040 to 0x0064   THRESH1..10      RW      hclk  see below     bits 15:0 SNR threshold for loading b, in 1/4
 0x8000 to 0xFFFC   node table       RW      rx                  node ``haddr[14:11]``, word ``haddr[10:3]``, half ``haddr[2]``
 =================  ===============  ======  ====  ============  ===========================================
+
+The revisions differ in two registers. ``FORMAT_COUNT`` ignores writes in
+the base and the ECO revision, and a write of any value clears it in the
+metal revisions (Ponokai-UBR specification, Revision 1.3).
+
+=====================  ============  ==========================
+revision               ID            FORMAT_COUNT write
+=====================  ============  ==========================
+base, ECO              0x55425201    ignored
+metal base, metal ECO  0x55425202    clears the count
+=====================  ============  ==========================
 
 THRESH(b) is at ``0x40 + 4 (b - 1)``. Its reset values are 45, 90, 179, 357,
 711, 1419, 2832, 5650, 11274 and 22494 (about 7.5 dB plus 3 dB a bit).
@@ -172,6 +183,15 @@ APPLY in the cycle of a probe A's first beat           that probe A takes the ol
 COMMIT or HOLD write just before a pass starts         the pass sees the new value, because it samples in its first
                                                        cycle and such writes wait from probe B on
 ``hresetn`` during an rx access                        the access may or may not be performed
+FORMAT_COUNT clear in the cycle of a malformed symbol  the clear wins where the symbol is counted in the rx_clk cycle
+                                                       that executes the write (metal revisions), so the count reads
+                                                       0 without that symbol, and ``STATUS.FORMAT`` is set for it
+FORMAT_COUNT read right after a clearing write         returns the symbols counted since the clear, 0 when none came
+                                                       (metal revisions)
+FORMAT_COUNT write during an rx_clk domain reset       ERROR at once and nothing changes, in every revision
+``rx_rst_n`` during a FORMAT_COUNT write               ERROR unless the write completes within the two hclk cycles
+                                                       that the hclk side takes to see the reset, and the count is
+                                                       0 after the reset either way
 update of a node and a burst of another node           never overlap, because bursts are processed one at a time
 =====================================================  ==============================================================
 

@@ -738,6 +738,62 @@ Left as they are
   band of utilization that the outline fixes, for a share of the 18.6 mW of
   other logic that the gates already take.
 
+Revision 1.3: metal revision
+----------------------------
+
+Release 1.3 adds a metal revision of each stepping, one of the indoor base
+and one of the outdoor ECO revision. Both carry the same change of function,
+and the base and the ECO revision keep release 1.2's function unchanged. A
+metal revision is built from the base's routed database, with its new logic
+made of spare cells that the base already places, and differs from it in
+metal and via masks only.
+
+The metal revisions change two registers:
+
+- A write of any value to ``FORMAT_COUNT`` clears the count.
+- ``ID`` reads ``0x55425202`` (the base and the ECO revision read
+  ``0x55425201``), so software can tell the revisions apart.
+
+``FORMAT_COUNT`` is an rx register, so the write goes through the command
+channel like any other rx access. The count is cleared in the rx_clk cycle in
+which the rx side executes the command, and the AHB write completes only
+after that. A read that follows the write therefore returns the malformed
+symbols counted from the clear on, which is 0 when none came. A clear at
+saturation (``0xFFFF``) starts the count again from 0.
+
+Where a malformed symbol is counted in the same rx_clk cycle as the clear,
+the clear wins, and the count reads 0 afterwards without that symbol. The
+symbol still sets ``STATUS.FORMAT``, because the event channel is apart
+from the counter. A symbol counted in the cycle after the clear is counted.
+
+Resets act on the write as they do on every rx access (Clocks, resets and
+modes), which is already the base's behaviour:
+
+- While the rx_clk domain is in reset (``STATUS.RXRST`` is 1), the write
+  gets ERROR at once and changes nothing. An ``rx_rst_n`` that comes while
+  the write is in flight ends it with ERROR unless it completes within the
+  two hclk cycles that the hclk side takes to see the reset, and the count is
+  0 after the reset either way.
+- An ``hresetn`` alone during the write leaves it performed or not. The rx
+  side clears the count only if it executed the command before it saw the
+  request fall.
+
+In the RTL the clear is a strobe decoded in the rx side of the AHB slave
+(``u_ahb.u_rx``) from the command it executes, combinationally and in the
+same way as the COMMIT and VALID writes. It leaves as ``format_clear`` through
+``u_ahb`` and the top level to the sequencer (``u_ctl``), whose counter stays
+on the free-running rx_clk. The counter's next value is 0 when the strobe is
+high and otherwise as in the base. The ID constant on the hclk side changes
+in ``ahb_hrdata[1:0]`` only. The change adds no register, no clock gate and
+no gate enable.
+
+The RTL, the reference model and the testbench of the base stay as release
+1.2 has them. The change is held as patches in ``eco/`` to the RTL, the model
+and the testbench, which make applies to a copy of all three in the build
+area (target ``metal-sources``). The metal revisions' design description
+points into that copy, and its bench runs the base's runs and those that the
+change adds.
+
 Floorplan and clocking
 ----------------------
 
@@ -785,8 +841,9 @@ built from it has a core of 2679.36 x 1674.54 um and a die of 2684.16 x
 recovery (Revision 1.2). Its synthesis counts 99,188 cells, 11,377 of them
 registers and 39 of them clock gates (36 new); the enable multiplexers that the gates
 replaced account for most of the 5,069 cells fewer. Its layout keeps release
-1.1's core. A later RTL change needs a reason from a report, a review or a
-failing test.
+1.1's core. Revision 1.3 leaves that RTL as it is, and the metal revisions
+take their change as a patch to a copy (Revision 1.3). A later RTL change
+needs a reason from a report, a review or a failing test.
 
 Test
 ----

@@ -1,0 +1,2 @@
+format_clear
+format_reset
