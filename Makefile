@@ -40,7 +40,7 @@ endef
 FLOORPLAN_INPUTS := flow/config.mk flow/ubr.pinorder flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/macro_blockages.tcl \
 	flow/tracks.tcl flow/fastroute.tcl flow/rows.tcl flow/pdn.tcl flow/check_supply.tcl flow/scan_swap.tcl \
 	$(CONSTRAINTS)
-PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/sram_outputs.tcl flow/check_place.tcl $(CONSTRAINTS)
+PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/spares.tcl flow/sram_outputs.tcl flow/reset_tree.tcl flow/check_place.tcl $(CONSTRAINTS)
 GRT_INPUTS := flow/config.mk flow/global_route.tcl flow/fastroute.tcl
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_TOOL_FILES),$(SYNTH_EFFORT) $(RTL_FILES)))
@@ -137,3 +137,7 @@ include mk/drc_extra.mk
 include mk/ci.mk
 include mk/gate_window.mk
 include mk/power.mk
+include mk/metal_layout.mk
+include mk/spares.mk
+include mk/metal.mk
+include mk/metal_bench.mk

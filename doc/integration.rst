@@ -393,6 +393,34 @@ The LEF, the pin order, the supply pins and the clock insertion delays are
 the same for both, and the Liberty models differ only in the arcs of the
 paths that the ECO padded.
 
+Each stepping also has a metal revision of release 1.3, built from that
+stepping's routed database with the same script (``make metal`` on the base,
+``make eco-metal`` on the ECO). The metal revision carries specification
+Revision 1.3: a write to FORMAT_COUNT clears it, and ID reads 0x55425202. Its
+ports, pins, outline, cells and their places, fill, clock tree and supply
+grid are those of its stepping, and Metal5, TopVia1 and TopMetal1 are
+unchanged, so the chip takes it without any change of floorplan, grid or
+connections, and only the metal and via masks below Metal5 are made again.
+Spare cells that the base already holds are rewired to make the change.
+
+======================  ===============================  ====================================
+item                    metal revision of the base       metal revision of the ECO
+======================  ===============================  ====================================
+starts from             the base's routed database       the ECO's routed database
+limits                  the base's                       the ECO's (60 ps, 0.8 ns)
+sign-off configuration  ``signoff/ubr_metal.toml``       ``signoff/ubr_eco_metal.toml``
+layout                  ``make metal-gds``               ``make eco-metal-gds``
+views                   ``make views VARIANT=metal``     ``make views VARIANT=eco_metal``
+======================  ===============================  ====================================
+
+At the ports nothing differs but the read data of those two registers. The
+registers that change are ``u_ctl.format_count[15:0]``, whose next state is 0
+in the rx_clk cycle that executes the write, and ``u_ahb.u_h.ahb_hrdata[1:0]``
+for a read of ID. The new logic adds a few gates to the D inputs of those
+registers and to no other path, so the views of the metal revision differ
+from its stepping's in those arcs and in the parasitics of the rerouted
+nets. Chip timing is run again with the metal revision's views.
+
 Software
 --------
 

@@ -309,6 +309,135 @@ moved off the end, as is a flop whose reset is tied off, so that each scan outpu
 after reset. The scan enable gets its buffer tree from the placement's repair,
 with a fan-out of at most 8.
 
+Reset distribution
+------------------
+
+Each reset leaves u_rst through its test-mode multiplexer. The rx_clk reset reaches 1,381
+reset pins and 7 gate inputs, and the hclk reset 218 reset pins. Up to release 1.2 both
+nets were left to the flow's repairs at the floorplan and at placement, and the furthest
+rx_clk pin (``u_ahb.u_rx.ev_req``) lay 16 buffers, mostly ``sg13g2_buf_1``, and 4.71 ns
+behind the multiplexer at the slow corner. A planned tree now replaces those buffers after
+the main global placement, before the placement's repair (``flow/reset_tree.tcl``). Leaves
+of at most 8 sinks within 150 um are driven by a ``sg13g2_buf_4`` at their centroid, each
+``sg13g2_buf_16`` above them takes at most 4 loads, and a root buffer beside the
+multiplexer takes the last 8 or fewer, because the multiplexer is too weak for a long
+wire. The sinks in a macro channel are clustered on their own, and the channel's last node
+is fed from a repeater at its mouth. A path that would cross a macro is led along the
+halos instead, with a repeater at each corner, and a leg longer than 800 um gets repeaters
+along it. The trees' cells and nets are dont_touch, because the placement's repair cuts a
+reset net that switching neighbours could disturb into chains of small buffers. In a trial
+on release 1.2's placement it rebuilt a tree left without the mark into chains up to 21
+buffers deep. The mark stays in the database, so the ECO round leaves the trees alone too.
+
+In the run folder ``build/flow_rst`` (sign-off slack and electrical passed), the rx_clk
+tree has 274 buffers (6,260 um2) in 5 levels, with one or two repeaters more on the paths
+to 324 of its pins, and the hclk tree has 36 buffers (769 um2) in 3 levels. At the slow
+corner the rx_clk pins lie 0.65 to 0.86 ns behind the multiplexer and the hclk pins 0.48 ns,
+against up to 4.71 and 2.01 ns in release 1.2, and the worst edge on a tree is 0.13 ns.
+The worst rx_clk recovery slack rose from +2.48 to +6.52 ns (slow corner) and the worst
+removal slack from +0.27 to +0.39 ns (fast corner). The trees take about 4,700 um2 more
+than the repair's buffers, 0.3% of the cell area.
+
+Spare cells
+-----------
+
+Release 1.3 places spare cells in the base, so that a later change of function can be
+made in the metal and via masks alone. The plan is generic: it was set before any metal
+change was designed, and it holds no cell for a particular change.
+
+A cluster holds what a metal fix usually needs:
+
+===================================  =====  ==========================================
+kind (cell)                          count  why
+===================================  =====  ==========================================
+NAND2 (``sg13g2_nand2_2``)           3      decodes and enables; with NOR2 and the
+NOR2 (``sg13g2_nor2_2``)             3      inverters any function maps onto these
+inverter (``sg13g2_inv_2``)          3      polarity, and the AND of a NAND
+AND2, OR2 (drive 1)                  1, 1   a one-cell gate on a register's D input
+XOR2                                 1      a changed constant or a parity
+MUX2                                 1      a changed select, or a clear with the tie
+AOI21, OAI21                         1, 1   a set or clear term in one cell
+buffer (``sg13g2_buf_4``)            2      long new nets, and new loads far from a
+                                            base net's driver
+delay (``sg13g2_dlygate4sd3_1``)     1      hold, because a metal revision can add no
+                                            cell
+scan flop (``sg13g2_sdfrbpq_1``)     2      a new state bit, with reset
+tie-low, tie-high                    5, 1   every input tied, at most 8 on a tie
+===================================  =====  ==========================================
+
+The NAND2, NOR2 and inverters are of drive 2. Neighbouring clusters lie about 200 um
+apart, so a change that spans several clusters has nets of 250 to 400 um between spares,
+and in the first metal revision of the ECO (run r13-metal-9) gates of drive 1 left such
+nets at up to 0.99 ns against the ECO's 0.8 ns limit at the slow corner. The second buffer
+serves the same nets.
+
+Each cluster has 26 cells. The clusters sit on a grid over the canyon and the band, in
+grid cells of at most 215 um a side (``UBR_SPARE_PITCH``), one cluster at each centre. The
+farthest point of a grid cell is then at most 152 um from its cluster, which is the figure
+that the distance check holds every register to. The canyon takes 6 by 5 clusters and the
+band 13 by 3, 69 in all.
+
+The macro channels hold the bank registers, where hold binds, and a bank register at a
+channel's west end lies about 760 um from the canyon. Each channel therefore has a small
+group every 200 um or less along its middle (``UBR_SPARE_CHANNEL_PITCH``, 4 groups a
+channel, 16 in all): two NAND2, two NOR2, two inverters (all of drive 2), a buffer and two
+delay cells with two tie-low cells, 11 cells a group. The channel rows stay below the
+core's density with them, since the groups take under 1% of a channel's sites. A spare
+flop is not placed in the channels, so a channel register is held to 900 um from a spare
+flop, the distance from the far corner of the lower west channel to the nearest cluster.
+
+In all the base holds 1,901 spare cells of 24,411 um2, which is 1.6% of its 116,281 cells
+and 1.4% of the cell area. Release 1.2 had 1,717,319 um2 of cells, and the band's top of
+57% on the frozen outline is 1,766,700 um2, so the spares leave room for the ECO.
+
+The flow places the spares after the first placement without timing
+(``flow/spares.tcl``, sourced by the scan stitch step). Each group's cells go side by side
+in the three rows nearest its centre, on free sites found from the rows, the macro halos
+and the channel screens. Every spare is FIRM as soon as it is placed, so that no later
+legalization, in the base or in the ECO, moves it. The gates and tie cells are
+dont_touch, so that repair neither sizes nor buffers them. Every input is tied through the
+group's own tie cells (flop resets high, all else low) and the outputs stay open.
+
+The spare flops are scan flops of their cluster's clock (the clock of the register nearest
+the cluster, which is hclk for 2 of them), on the free-running tree. Their D and reset are
+tied, and their scan input and scan enable are live: the chain stitch takes them with the
+other flops of their clock, and keeps them off the chain ends, as it does every flop whose
+reset is tied off. A flop taken by a later fix changes only its D and reset wiring, and
+full scan holds in the meantime. They are not dont_touch, because the tree builder stops on
+a dont_touch sink.
+
+Metal revision
+--------------
+
+A metal revision changes the base's function through free spares, and through the metal
+and via masks only. ``make metal`` and ``make eco-metal`` run the same steps on the routed
+database of the base and of the ECO revision:
+
+- The change is written as a small delta module (``eco/metal_delta.sv``): the new next
+  state of each register that the change reaches, as a function of its old next state and
+  of base registers and ports. ``eco/metal_connections.txt`` says which base object each
+  of its ports joins (a register's Q or D net, a register's D pin, or an input port after
+  its buffer).
+- Synthesis maps the delta onto the masters that every cluster holds three of (NAND2, NOR2
+  and the inverter, and the buffer for fan-out).
+- ``flow/metal_patch.tcl`` takes the delta's cells in order of their inputs and maps each
+  onto the free spare of its master nearest the mean place of what it joins. It lifts
+  dont_touch on the spares that it uses and on their tie nets, moves their inputs off the
+  ties and wires them to the delta's nets. A base net that only gains loads keeps its
+  wires. Every other net whose pins changed, the tie nets of every group that lends a
+  spare, and the nets whose Metal1 to Metal2 wires lie on a used spare's pins (unless they
+  reach Metal5) lose their wires.
+- ``flow/metal_route.tcl`` routes those nets in a scratch layout read from the patched
+  DEF. Every other net is turned into a special net whose shapes are its wires, so the
+  router moves none of them. A net that gains loads gets a tap net from its new loads to a
+  pin drawn on its own wire nearest to them. New wires go on Metal2 to Metal4 only.
+- ``scripts/metal_splice.py`` writes the routed nets and the taps' branches into the
+  patched DEF, and the flow's final report and GDS run in the variant's folder.
+
+No cell is added, removed, resized or moved, and fill stays where it is. Equivalence is
+proved against the patched RTL's own synthesis. ``make metal-masks`` lists the masks on
+which the wiring differs from the start layout, with the nets on each.
+
 Checks
 ------
 

@@ -87,6 +87,7 @@ VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
 VIEWS_MODES := func shift
 VIEWS_SIGNOFF := signoff/$(TOP)$(if $(filter-out base,$(VARIANT)),_$(VARIANT)).toml
 VIEWS_SETTINGS_eco := constraints/eco/$(TOP)_eco.sdc
+VIEWS_SETTINGS_eco_metal := $(VIEWS_SETTINGS_eco)
 mode_sdc = constraints/$(TOP)_$(1).sdc $(VIEWS_SETTINGS_$(VARIANT))
 VIEWS_SDC_SOURCES := $(filter-out $(FLOW_SDC),$(CONSTRAINTS)) $(VIEWS_SETTINGS_$(VARIANT))
 
