@@ -8,7 +8,9 @@ unset_dont_use $::env(DELTA_MASTERS)
 set_port_buffer -none
 
 # DELTA
+# Built for depth: each level of the delta becomes a hop between spares, and the longest
+# path crosses between the clocks.
 read_rtl -top $::env(DELTA_TOP) $::env(DELTA_FILE)
-synthesize -effort high -goal area
+synthesize -effort high -goal balanced -period 2.0
 report_cell_usage
 write_netlist -noattr $::env(DELTA_NETLIST)
