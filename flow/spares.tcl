@@ -6,27 +6,29 @@ set halo [expr {round($::env(UBR_HALO) * $dbu)}]
 
 # SPARE MIX
 # A cluster holds what a metal fix usually needs: two-input gates and inverters for new
-# decodes, one each of the wider and mixed gates, a buffer and a delay cell for hold fixes,
-# and two scan flops. A channel group holds the small gates, the buffer and two delay cells,
+# decodes, one each of the wider and mixed gates, buffers and a delay cell, and two scan
+# flops. The gates the change maps onto are of drive 2 and there are two buffers, because
+# the clusters lie about 200 um apart, and a drive-1 gate on such a net misses the ECO's
+# 0.8 ns transition limit at the slow corner. A channel group holds the small gates, the buffer and two delay cells,
 # because hold binds on the bank registers there.
 set cluster_mix {
-    nand2 sg13g2_nand2_1 3
-    nor2 sg13g2_nor2_1 3
-    inv sg13g2_inv_1 3
+    nand2 sg13g2_nand2_2 3
+    nor2 sg13g2_nor2_2 3
+    inv sg13g2_inv_2 3
     and2 sg13g2_and2_1 1
     or2 sg13g2_or2_1 1
     xor2 sg13g2_xor2_1 1
     mux2 sg13g2_mux2_1 1
     aoi21 sg13g2_a21oi_1 1
     oai21 sg13g2_o21ai_1 1
-    buf sg13g2_buf_4 1
+    buf sg13g2_buf_4 2
     delay sg13g2_dlygate4sd3_1 1
     flop sg13g2_sdfrbpq_1 2
 }
 set channel_mix {
-    nand2 sg13g2_nand2_1 2
-    nor2 sg13g2_nor2_1 2
-    inv sg13g2_inv_1 2
+    nand2 sg13g2_nand2_2 2
+    nor2 sg13g2_nor2_2 2
+    inv sg13g2_inv_2 2
     buf sg13g2_buf_4 1
     delay sg13g2_dlygate4sd3_1 2
 }
