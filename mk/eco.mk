@@ -59,7 +59,7 @@ eco-figures: $(ECO_RESULTS)/6_final.def
 	$(ECO_FIGURES) --eco $< | tee $(ECO_CHECK_DIR)/figures.txt
 
 # Each bad layout must fail: one with every twentieth cell shifted by two sites, one with
-# every fifth cell swapped for a delay cell.
+# every fifth cell swapped for a delay cell, one with a single spare shifted by one site.
 eco-figures-selftest: $(ECO_RESULTS)/6_final.def
 	@mkdir -p $(ECO_CHECK_DIR)
 	awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} \
@@ -73,4 +73,10 @@ eco-figures-selftest: $(ECO_RESULTS)/6_final.def
 		$< > $(ECO_CHECK_DIR)/hold.def
 	! $(ECO_FIGURES) --eco $(ECO_CHECK_DIR)/hold.def > $(ECO_CHECK_DIR)/hold.txt 2>&1
 	grep -q "hold cells take" $(ECO_CHECK_DIR)/hold.txt
-	@echo "eco-figures-selftest: both bad layouts fail"
+	awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} \
+		inside && !done && /^ *- spare_/ && match($$0, / FIXED \( [0-9]+/) \
+		{x = substr($$0, RSTART + 9, RLENGTH - 9) + 480; sub(/ FIXED \( [0-9]+/, " FIXED ( " x); done = 1} {print}' \
+		$< > $(ECO_CHECK_DIR)/spare.def
+	! $(ECO_FIGURES) --eco $(ECO_CHECK_DIR)/spare.def > $(ECO_CHECK_DIR)/spare.txt 2>&1
+	grep -q "spares moved, removed or resized" $(ECO_CHECK_DIR)/spare.txt
+	@echo "eco-figures-selftest: the three bad layouts fail"

@@ -128,7 +128,8 @@ def main():
     cells = {name: master for name, (master, _) in eco.items()
              if kinds.get(master) != "BLOCK" and not PHYSICAL_MASTER.match(master)}
     cell_area = sum(sizes[master] for master in cells.values())
-    hold = [name for name, master in cells.items() if HOLD_NAME.match(name) or DELAY_MASTER.match(master)]
+    hold = [name for name, master in cells.items()
+            if not name.startswith("spare_") and (HOLD_NAME.match(name) or DELAY_MASTER.match(master))]
     hold_names = set(hold)
     hold_area = sum(sizes[cells[name]] for name in hold)
     hold_pct = 100.0 * hold_area / cell_area
@@ -138,6 +139,8 @@ def main():
     placed = {name: place for name, (master, place) in base.items() if not PHYSICAL_MASTER.match(master)}
     moved = [name for name, place in placed.items() if name not in eco or eco[name][1] != place]
     macros_moved = [name for name in moved if kinds.get(base[name][0]) == "BLOCK"]
+    spares_moved = [name for name in moved if name.startswith("spare_")]
+    spares_resized = [name for name in placed if name.startswith("spare_") and name in eco and eco[name][0] != base[name][0]]
     moved_pct = 100.0 * len(moved) / len(placed)
     added = [name for name in cells if name not in base]
     resized = [name for name in cells if name in base and base[name][0] != cells[name]]
@@ -157,6 +160,7 @@ def main():
     print(f"cells added {len(added)}, resized {len(resized)}")
     print(f"start cells moved or removed {len(moved)} of {len(placed)}, {moved_pct:.3f}% (at most {args.max_moved_pct}%)")
     print(f"macros moved {len(macros_moved)}")
+    print(f"spares moved, removed or resized {len(spares_moved) + len(spares_resized)}")
     for (place, change, kind), count in sorted(landed.items()):
         print(f"landed {place}: {count} {kind}s {change}")
     failures = []
@@ -166,6 +170,8 @@ def main():
         failures.append(f"{moved_pct:.3f}% of the start cells moved, such as {moved[0]}")
     if macros_moved:
         failures.append(f"macros moved: {', '.join(macros_moved)}")
+    if spares_moved or spares_resized:
+        failures.append(f"spares moved, removed or resized: {', '.join((spares_moved + spares_resized)[:5])}")
     if failures:
         fail("; ".join(failures))
     print("eco_figures: pass")

@@ -25,9 +25,9 @@ sdc = ["constraints/ubr_shift.sdc", "constraints/eco/ubr_eco.sdc"]
 # The grid's straps and their vias are the only shapes on TopMetal1 and TopVia1.
 [frozen]
 start = "$build/orfs/results/ihp-sg13g2/ubr/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 layers = ["TopMetal1", "TopVia1"]
-reason = "the outdoor-cabinet stepping adds cells and resizes others on the base's routed layout; its outline, pins and their order, clock tree, power grid, flops, logic function and every placed cell, the spares among them, stay as they are"
+reason = "the outdoor-cabinet stepping adds cells and resizes others on the base's routed layout; its outline, pins and their order, clock tree, power grid, flops and logic function stay as they are, and make eco-figures holds the moved cells to 2% and every spare to its place"
 
 # GENERATED VIEWS
 [[rebuilt]]
