@@ -602,3 +602,72 @@ The survivors were read against the specification:
    * - 111 (control): a payload beat is never seen to end the payload
      - the lanes' window runs on until the next burst
      - the gate window check (its mutant ``payload_end``)
+
+Release 1.3: spare cells and a metal revision
+---------------------------------------------
+
+Release 1.3 places spare cells in the base and proves them with a metal
+revision of each stepping (Ponokai-UBR specification, Revision 1.3; physical
+notes, Spare cells and Metal revision). The plan's review of the release
+named the cases below (22 to 26 of the architecture review).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - 22: a read right after the FORMAT_COUNT write could see the old
+       count, and an ``hresetn`` alone could lose the clear
+     - checked: does not fail as planned
+     - FORMAT_COUNT is an rx register, so the write completes on AHB only
+       after the rx_clk side has executed it and the clear; the
+       specification says so
+     - the patched bench's ``format_clear`` run (write then read back to
+       back) and ``format_reset`` run (each reset alone in each hclk cycle
+       of the write, an access in the first cycle after each reset); make
+       metal-bench-selftest sees both runs fail on ten wrong variants
+   * - 23: spare flops outside the chains break full scan
+     - serious
+     - the spare flops are scan flops of their cluster's clock, stitched
+       into that clock's chains and kept off the ends, with D and reset
+       tied and scan in and enable live
+     - check-floorplan's spare checks (in CI) and their self-test; the
+       scan shift check through every chain of each revision's netlist
+   * - 24: no spares near the bank registers in the channels
+     - serious
+     - a group of NAND2, NOR2, inverters, a buffer and two delay cells
+       every 200 um along each channel
+     - make spare-distance: every register within 150 um of a spare gate,
+       buffer and delay cell (worst 142 um), channel registers within
+       900 um of a spare flop
+   * - 25: legalization moving spares; rewiring a dont_touch spare
+     - serious
+     - spares are FIRM from their placement on and the ECO also sets them
+       dont_touch; the metal script lifts dont_touch only on the spares and
+       tie nets that it uses
+     - make eco-figures (no spare moved, removed or resized, at most 2% of
+       the base's cells moved; its self-test shifts one spare by a site);
+       the metal revisions' frozen placement and base layers
+   * - 26: a patch that adds a gate or changes a gate enable
+     - checked: does not apply
+     - the counter is in the sequencer on the free-running rx_clk, and the
+       patch adds no gate and changes no enable; the patched RTL is
+       synthesized, as the base, with no gate inference
+     - frozen clock tree of both metal revisions; equivalence against the
+       resynthesized patched RTL
+
+The work itself found three faults of the first metal script, each fixed in
+the script and not by moving a spare after the change was known:
+
+- Rerouting a base net that only gains loads dropped its Metal5 wires, which
+  the frozen layers fail (Via4 gone on 24 nets). Such a net now keeps every
+  wire and gains a branch from a tap on its own wire.
+- Nets that reach Metal5 lie over some spares' pins, so those spares cannot
+  be reached without moving such a net. The script leaves them out (44 to
+  53 of the spares, depending on the stepping's routing).
+- Drive-1 gates on nets between clusters (250 to 400 um) missed the ECO's
+  0.8 ns transition limit. The spare plan moved to drive-2 gates and two
+  buffers a cluster, and the script buffers long nets.

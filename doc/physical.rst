@@ -386,9 +386,12 @@ core's density with them, since the groups take under 1% of a channel's sites. A
 flop is not placed in the channels, so a channel register is held to 900 um from a spare
 flop, the distance from the far corner of the lower west channel to the nearest cluster.
 
-In all the base holds 1,901 spare cells of 24,411 um2, which is 1.6% of its 116,281 cells
-and 1.4% of the cell area. Release 1.2 had 1,717,319 um2 of cells, and the band's top of
-57% on the frozen outline is 1,766,700 um2, so the spares leave room for the ECO.
+In all the base holds 1,970 spare cells of 27,581 um2 (run r13-base-6), which is 1.7% of
+its 116,561 cells and 1.6% of its 1,747,859 um2 of cells, a little over the plan's 1% to
+1.5% because of the drive-2 gates, the second buffer and the tie cells that the fan-out
+limit asks for. Release 1.2 had 1,717,319 um2 of cells and the band's top of 57% on the
+frozen outline is 1,766,700 um2, so the base sits at 56.4% and leaves about 19,000 um2 for
+the ECO's cells.
 
 The flow places the spares after the first placement without timing
 (``flow/spares.tcl``, sourced by the scan stitch step). Each group's cells go side by side

@@ -308,11 +308,73 @@ foreach cell [concat $first $rest] {
 }
 
 # BUFFERS ON LONG NETS
-# A spare gate, or a base cell of drive 1 or 2 whose net now runs to a spare, drives
-# a net longer than UBR_METAL_BUFFER_REACH through the free spare buffer nearest to it, where
-# that buffer lies within half of the net's span of the driver.
+# A net longer than UBR_METAL_BUFFER_REACH gets the free spare buffer nearest its driver,
+# where that buffer lies within half of the net's span of the driver. The base nets that
+# gain loads go first, because nothing else can ease their drivers.
 set reach_limit [expr {round($::env(UBR_METAL_BUFFER_REACH) * $dbu)}]
 set buffers 0
+
+# A base net that gains loads far from its driver reaches them through the free spare
+# buffer nearest its driver, if that buffer cuts the branch by a third or more, so that the
+# base net itself only gains a short branch.
+foreach name [dict keys $extended] {
+    set net [dict get $extended $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        set bterm [lindex [$net getBTerms] 0]
+        lassign [$bterm getFirstPinLocation] found x y
+    } else {
+        lassign [place_of [$driver getInst]] x y
+    }
+    set loads [lmap iterm [$net getITerms] {
+        if {![string match spare_* [[$iterm getInst] getName]]} continue
+        set iterm
+    }]
+    set reach 0
+    foreach iterm $loads {
+        lassign [place_of [$iterm getInst]] load_x load_y
+        set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {$reach <= $reach_limit} continue
+    set best -1
+    set distance 0
+    set index 0
+    foreach candidate [dict get $free sg13g2_buf_4] {
+        lassign $candidate inst spare_x spare_y
+        set here [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$best < 0 || $here < $distance} {
+            set best $index
+            set distance $here
+        }
+        incr index
+    }
+    if {$best < 0 || $distance > $reach * 2 / 3} {
+        puts [format "METAL no spare buffer near the driver of %s (new loads %.0f um away)" $name [expr {$reach / double($dbu)}]]
+        continue
+    }
+    set buffer [lindex [dict get $free sg13g2_buf_4] $best 0]
+    dict set free sg13g2_buf_4 [lreplace [dict get $free sg13g2_buf_4] $best $best]
+    $buffer setDoNotTouch 0
+    set input [$buffer findITerm A]
+    set tie [$input getNet]
+    $tie setDoNotTouch 0
+    dict set touched [$tie getName] $tie
+    $input disconnect
+    set driven [odb::dbNet_create $block "metal_buffer_$buffers"]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $driven
+    }
+    $input connect $net
+    [$buffer findITerm X] connect $driven
+    dict set touched [$driven getName] $driven
+    dict set mapped "buffer_$buffers" [list [$buffer getName] [expr {$distance / double($dbu)}]]
+    puts [format "METAL buffer %-30s new loads %6.0f um away, through %s" $name [expr {$reach / double($dbu)}] [$buffer getName]]
+    incr buffers
+}
+
+# A spare gate, or a base cell of drive 1 or 2 whose net now runs to a spare, drives its
+# long net through the buffer.
 foreach bit [dict keys $net_of] {
     set net [dict get $net_of $bit]
     if {[dict exists $extended [$net getName]]} continue
@@ -364,63 +426,6 @@ foreach bit [dict keys $net_of] {
     incr buffers
 }
 
-# A base net that gains loads far from its driver reaches them through the free spare
-# buffer nearest its driver, so that the base net itself only gains a short branch.
-foreach name [dict keys $extended] {
-    set net [dict get $extended $name]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        set bterm [lindex [$net getBTerms] 0]
-        lassign [$bterm getFirstPinLocation] found x y
-    } else {
-        lassign [place_of [$driver getInst]] x y
-    }
-    set loads [lmap iterm [$net getITerms] {
-        if {![string match spare_* [[$iterm getInst] getName]]} continue
-        set iterm
-    }]
-    set reach 0
-    foreach iterm $loads {
-        lassign [place_of [$iterm getInst]] load_x load_y
-        set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
-    }
-    if {$reach <= $reach_limit} continue
-    set best -1
-    set distance 0
-    set index 0
-    foreach candidate [dict get $free sg13g2_buf_4] {
-        lassign $candidate inst spare_x spare_y
-        set here [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-        if {$best < 0 || $here < $distance} {
-            set best $index
-            set distance $here
-        }
-        incr index
-    }
-    if {$best < 0 || $distance > $reach / 2} {
-        puts [format "METAL no spare buffer near the driver of %s (new loads %.0f um away)" $name [expr {$reach / double($dbu)}]]
-        continue
-    }
-    set buffer [lindex [dict get $free sg13g2_buf_4] $best 0]
-    dict set free sg13g2_buf_4 [lreplace [dict get $free sg13g2_buf_4] $best $best]
-    $buffer setDoNotTouch 0
-    set input [$buffer findITerm A]
-    set tie [$input getNet]
-    $tie setDoNotTouch 0
-    dict set touched [$tie getName] $tie
-    $input disconnect
-    set driven [odb::dbNet_create $block "metal_buffer_$buffers"]
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $driven
-    }
-    $input connect $net
-    [$buffer findITerm X] connect $driven
-    dict set touched [$driven getName] $driven
-    dict set mapped "buffer_$buffers" [list [$buffer getName] [expr {$distance / double($dbu)}]]
-    puts [format "METAL buffer %-30s new loads %6.0f um away, through %s" $name [expr {$reach / double($dbu)}] [$buffer getName]]
-    incr buffers
-}
 
 # GROUP TIE NETS
 # A group's tie nets run among its cells, and may cross a used spare's pins, so every tie net
