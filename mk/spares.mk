@@ -77,3 +77,12 @@ check-floorplan-spares-selftest: $(CHECK_DEF)
 	$(call floorplan_fails,cut,^FAIL spare_chains .*spare flop spare_[^ ]* is in no chain)
 	@rm $(FLOORPLAN_SPARE_DIR)/placed.def $(FLOORPLAN_SPARE_DIR)/end.def $(FLOORPLAN_SPARE_DIR)/cut.def
 	@echo "check-floorplan-spares-selftest: the three doctored layouts fail"
+
+# LAYOUT PICTURE
+# The routed base with every spare group marked, as the README shows it.
+.PHONY: layout-picture
+layout-picture: $(BUILD)/$(TOP)_layout_spares.png
+$(BUILD)/$(TOP)_layout_spares.png: $(RESULTS)/6_final.def scripts/flow_picture.tcl scripts/picture_marks.py
+	UBR_DEF=$(abspath $<) UBR_IMAGE=$(abspath $(BUILD))/$(TOP)_layout_plain.png UBR_IMAGE_WIDTH=800 \
+		$(PICTURE) > $(BUILD)/picture_final.log 2>&1
+	python3 scripts/picture_marks.py --png $(BUILD)/$(TOP)_layout_plain.png --def $< --out $@

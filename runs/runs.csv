@@ -61,3 +61,13 @@ release-1.2,b1fbea9,make -k signoff --release from an empty clone: both revision
 drc-extra-base-1.2,b1fbea9,make drc-extra-base on release-1.2's base GDS (md5 5d0def72),,,,,0,,"PASS, 862 rules, no marker, 49 min on 4 threads, beside the ECO's"
 drc-extra-eco-1.2,b1fbea9,make drc-extra-eco on release-1.2's ECO GDS (md5 46300a52),,,,,0,,"PASS, 862 rules, no marker, 49 min on 4 threads, beside the base's"
 ci-1.2,0dbeafa,.ci/run on a clean clone (make ci),,,,,,,"passed in 747 s; the gate window self-test sees 18 mutants fail"
+r13-base-1,937f4d5,routed base with the first spare plan (quick sign-off power slack electrical placement clocks),+0.548,0,-0.001 (fast),,0,1739400,"1,901 spares (24,411 um2); one hold end 0.9 ps short at u_bcoef A_ADDR[5]; the power check stopped on a tie net named as its cell, so tie nets became spare_<group>_low/high_<n>"
+r13-base-2,937f4d5,routed base with Metal2 keep-outs over open spare outputs during the detailed route,,,,,1783,,"the keep-outs met the spares' own tie nets, the router ended at 1,783 violations and left antennas unrepaired; keep-outs dropped, and the metal script reroutes the nets over a used spare instead"
+r13-hold-1,937f4d5,HOLD_SLACK_MARGIN 0.12 in a folder of its own (quick sign-off slack),+0.793,0,+0.023 (fast),,0,,"every hold end met; the margin went into the base"
+r13-metal-1,937f4d5,first metal revision of the base (frozen equiv),,,,,,,"equiv PASS against the resynthesized patch; frozen failed on Metal5 and Via4 of 24 rerouted base nets, so base nets that only gain loads now keep their wires and take a branch from a tap"
+r13-metal-3,937f4d5,metal revision with taps (frozen routing antenna),,,,,2,,"frozen PASS; 3 new nets over the antenna ratio (ratio up to 260), so the scratch route now repairs antennas with bridges only; 2 same-net spacing faults at taps on short pieces, so taps prefer straight wire of 5 um"
+r13-metal-7,937f4d5,metal revision with drive-1 spares and targets from the delta alone,-0.382,,,,0,,"setup of the FORMAT_COUNT clear -0.38 ns: the decode hopped between clusters 200 to 300 um apart ten levels deep; targets now from a relaxation of the delta, synthesis for depth, and long nets through spare buffers"
+r13-metal-9,937f4d5,metal revisions of both steppings with drive-1 spares,+0.718 / +0.718,0,+0.054 / +0.056,,0,,"base metal PASS slack and electrical; ECO metal 26 pins over 0.8 ns (worst 0.99 ns) on nets between drive-1 spares; the spare plan moved to drive-2 gates and two buffers a cluster"
+r13-base-6,efb099c,routed base with the drive-2 spare plan (quick sign-off slack electrical power clocks; clock-tree-check),+0.642,0,+0.054 (fast),,0,1747859,"1,970 spares (27,581 um2); 61.1 mW; rx_clk insertion 1.912 ns, furthest register 0.126 ns from the mean"
+r13-metal-11,8890dd2,metal revisions of both steppings on r13-base-6 (slack electrical),+0.642 / +0.764,0,+0.054 / +0.056,,0,,"base metal PASS; ECO metal 6 pins of one net over 0.8 ns (u_ahb.u_h.cmd_addr[7], 0.853 ns): no spare buffer within two thirds of the branch of that hclk command register"
+r13-eco-1,8890dd2,ECO on r13-base-6 (quick sign-off slack electrical frozen),+0.762,0,+0.056 (fast at 60 ps),,0,1750156,"319 cells added, 11 resized, one resized buffer moved by a site, which a frozen placement failed; the ECO is held to 2% of moves and to every spare by eco-figures instead"
