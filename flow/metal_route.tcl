@@ -53,23 +53,30 @@ dict for {name flag} $extended {
     }
     set x [expr {$sum_x / [llength $loads]}]
     set y [expr {$sum_y / [llength $loads]}]
-    # A long straight piece takes the branch anywhere along it; a short one beside a via or
-    # a pin can leave the branch a notch against the rest of the net, so it is taken only
-    # where the net has no long one on these layers.
+    # A long straight piece takes the branch anywhere along it, and the nearest one is taken.
+    # A short one beside a via or a pin can leave the branch a notch against the rest of the
+    # net, so where the net has no long piece on these layers its longest piece is taken. A
+    # patch is never taken, because a branch that starts inside one is not joined to the
+    # net's wire graph.
     set best [dict create long "" short ""]
     set distance [dict create long 0 short 0]
     odb::dbWireShapeItr_begin $shapes [$net getWire]
     while {[odb::dbWireShapeItr_next $shapes $shape]} {
-        if {[odb::dbShape_isVia $shape]} continue
+        if {[odb::dbShape_isVia $shape] || [odb::dbWireShapeItr_isPatch $shapes]} continue
         set layer [odb::dbShape_getTechLayer $shape]
         if {[$layer getName] ni $routing_layers} continue
         set box [odb::dbShape_getBox $shape]
-        set kind [expr {max([$box dx], [$box dy]) < $tap_length ? "short" : "long"}]
+        set length [expr {max([$box dx], [$box dy])}]
         set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
         set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
-        if {[dict get $best $kind] eq "" || $dx + $dy < [dict get $distance $kind]} {
-            dict set best $kind [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            dict set distance $kind [expr {$dx + $dy}]
+        if {$length >= $tap_length} {
+            if {[dict get $best long] eq "" || $dx + $dy < [dict get $distance long]} {
+                dict set best long [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                dict set distance long [expr {$dx + $dy}]
+            }
+        } elseif {[dict get $best short] eq "" || $length > [dict get $distance short]} {
+            dict set best short [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            dict set distance short $length
         }
     }
     set best [expr {[dict get $best long] ne "" ? [dict get $best long] : [dict get $best short]}]
