@@ -329,7 +329,7 @@ reset net that switching neighbours could disturb into chains of small buffers. 
 on release 1.2's placement it rebuilt a tree left without the mark into chains up to 21
 buffers deep. The mark stays in the database, so the ECO round leaves the trees alone too.
 
-In the run folder ``build/flow_rst`` (sign-off slack and electrical passed), the rx_clk
+In run r13-reset-1 (sign-off slack and electrical passed), the rx_clk
 tree has 274 buffers (6,260 um2) in 5 levels, with one or two repeaters more on the paths
 to 324 of its pins, and the hclk tree has 36 buffers (769 um2) in 3 levels. At the slow
 corner the rx_clk pins lie 0.65 to 0.86 ns behind the multiplexer and the hclk pins 0.48 ns,

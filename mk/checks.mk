@@ -24,7 +24,8 @@ scan-check-selftest: $(CHECK_NETLIST)
 
 # X AFTER RESET
 X_CHECK = python3 scripts/xcheck.py --netlist $(CHECK_NETLIST) --models $(GATE_MODELS) \
-	--testbench tests/xcheck_tb.sv --simulator '$(call gate_sim,xcheck_tb)'
+	--testbench tests/xcheck_tb.sv --simulator '$(call gate_sim,xcheck_tb) $(XCHECK_DEFINES)'
+XCHECK_DEFINES ?=
 
 xcheck: $(CHECK_NETLIST)
 	$(X_CHECK) --work $(CHECK_DIR)/xcheck

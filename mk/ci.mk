@@ -62,11 +62,11 @@ signoff-eco-metal: eco-metal-gds metal-synth eco-limits own-checks-eco-metal
 # The metal revisions keep every cell, so their netlists get the same scan and reset runs.
 own-checks-metal: metal-masks metal-masks-selftest
 	$(SUBMAKE) scan-check xcheck CHECK_NETLIST=$(ORFS_WORK)/results/ihp-sg13g2/$(TOP)/metal/6_final.v \
-		CHECK_DIR=$(BUILD)/checks/metal
+		CHECK_DIR=$(BUILD)/checks/metal XCHECK_DEFINES=+define+XCHECK_METAL
 
 own-checks-eco-metal: eco-metal-masks
 	$(SUBMAKE) scan-check xcheck CHECK_NETLIST=$(ORFS_WORK)/results/ihp-sg13g2/$(TOP)/eco_metal/6_final.v \
-		CHECK_DIR=$(BUILD)/checks/eco_metal
+		CHECK_DIR=$(BUILD)/checks/eco_metal XCHECK_DEFINES=+define+XCHECK_METAL
 
 own-checks: spare-distance spare-distance-selftest check-floorplan-spares-selftest check-floorplan scan-check scan-check-selftest xcheck xcheck-selftest gate-window-check gate-window-check-selftest
 

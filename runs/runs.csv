@@ -71,3 +71,4 @@ r13-metal-9,937f4d5,metal revisions of both steppings with drive-1 spares,+0.718
 r13-base-6,efb099c,routed base with the drive-2 spare plan (quick sign-off slack electrical power clocks; clock-tree-check),+0.642,0,+0.054 (fast),,0,1747859,"1,970 spares (27,581 um2); 61.1 mW; rx_clk insertion 1.912 ns, furthest register 0.126 ns from the mean"
 r13-metal-11,8890dd2,metal revisions of both steppings on r13-base-6 (slack electrical),+0.642 / +0.764,0,+0.054 / +0.056,,0,,"base metal PASS; ECO metal 6 pins of one net over 0.8 ns (u_ahb.u_h.cmd_addr[7], 0.853 ns): no spare buffer within two thirds of the branch of that hclk command register"
 r13-eco-1,8890dd2,ECO on r13-base-6 (quick sign-off slack electrical frozen),+0.762,0,+0.056 (fast at 60 ps),,0,1750156,"319 cells added, 11 resized, one resized buffer moved by a site, which a frozen placement failed; the ECO is held to 2% of moves and to every spare by eco-figures instead"
+r13-reset-1,937f4d5,planned reset trees on the spared base in a folder of their own (quick sign-off slack electrical),+0.718,0,+0.038 (fast),,0,,"rx_clk reset pins 0.65 to 0.86 ns behind the test-mode multiplexer at the slow corner (4.71 ns in release 1.2); rx recovery +6.52 ns slow; 274 + 36 tree buffers; into the base"

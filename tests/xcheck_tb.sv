@@ -7,7 +7,11 @@ module xcheck_tb;
   localparam real RESET_LENGTH = 80.0;
   localparam int H_CYCLES = 300;
   localparam logic [15:0] A_ID = 16'h0000;
+`ifdef XCHECK_METAL
+  localparam logic [31:0] ID_VALUE = 32'h5542_5202;  // metal revisions
+`else
   localparam logic [31:0] ID_VALUE = 32'h5542_5201;
+`endif
   localparam int REPORTED = 10;
 
   // PORTS
