@@ -7,8 +7,8 @@
 DRC_EXTRA_DIR := $(BUILD)/drc_extra
 DRC_EXTRA_JOBS := 4
 
-.PHONY: drc-extra drc-extra-base drc-extra-eco
-drc-extra: drc-extra-base drc-extra-eco
+.PHONY: drc-extra drc-extra-base drc-extra-eco drc-extra-metal drc-extra-eco-metal
+drc-extra: drc-extra-base drc-extra-eco drc-extra-metal drc-extra-eco-metal
 
 # $(call drc_extra,configuration name,variant)
 # The two substitutions are counted: a configuration that no longer holds the line or the
@@ -21,7 +21,7 @@ define drc_extra
 		{ echo "drc-extra: no 'extra_rules = false' line to turn on in signoff/$(TOP)_design.toml"; exit 1; }
 	@test "$$(grep -c '"$(DRC_EXTRA_DIR)/$(2)/$(TOP)_design.toml"' $(DRC_EXTRA_DIR)/$(2)/$(1).toml)" = 1 || \
 		{ echo "drc-extra: signoff/$(1).toml does not include signoff/$(TOP)_design.toml"; exit 1; }
-	md5sum $(if $(filter eco,$(2)),$(ECO_RESULTS),$(RESULTS))/6_final.gds | tee $(DRC_EXTRA_DIR)/$(2)/gds.md5
+	md5sum $(ORFS_WORK)/results/ihp-sg13g2/$(TOP)/$(2)/6_final.gds | tee $(DRC_EXTRA_DIR)/$(2)/gds.md5
 	signoff run $(DRC_EXTRA_DIR)/$(2)/$(1).toml -D build=$(BUILD) --only drc -j $(DRC_EXTRA_JOBS) \
 		--out build/signoff/drc_extra_$(2) | tee $(DRC_EXTRA_DIR)/$(2)/result.txt
 	@ls build/signoff/drc_extra_$(2)/drc/extra*.lyrdb > /dev/null 2>&1 || \
@@ -36,3 +36,9 @@ drc-extra-base: gds
 
 drc-extra-eco: eco-gds eco-limits
 	$(call drc_extra,$(TOP)_eco,eco)
+
+drc-extra-metal: metal-gds
+	$(call drc_extra,$(TOP)_metal,metal)
+
+drc-extra-eco-metal: eco-metal-gds eco-limits
+	$(call drc_extra,$(TOP)_eco_metal,eco_metal)
