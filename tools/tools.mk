@@ -41,6 +41,8 @@ PNR_UNMATCHED := \[WARNING STA-[0-9]+\] .*( not found\.|is empty)
 # register by register. Both hold scan_en at 0, and the scan outputs, which the RTL ties low,
 # come off every design. The RTL job starts from both resets, and the reference has x where
 # the RTL reads past the end of a memory (the findings name them), which may take any value.
+# The spare cells come off the placed netlist: their flops have no partner, and with scan_en
+# held at 0 nothing that they drive is read.
 # The checker refuses paths through a link and inputs in its working folder, so it runs in
 # the real folder behind the build link, with its inputs one folder below.
 EQ_BUDGET_S := 3600
@@ -58,6 +60,7 @@ run_equivalence = rm -rf $(3) && mkdir -p $(3)/in && cp -r $(SYNTH_DIR)/stages $
 		--findings $(3)/in/findings.txt -o $(3)/in/ref.v $(abspath $(RTL_FILES)) > $(4) 2>&1 && \
 	python3 tools/drop_port.py $(1) scan_out $(TOP) $(3)/in/synth.v && \
 	python3 tools/drop_port.py $(2) scan_out $(TOP) $(3)/in/placed.v && \
+	python3 tools/drop_cells.py $(3)/in/placed.v spare_ $(3)/in/placed.v && \
 	$(call equivalence_job,ref.v,synth.v,rtl_synth.json,"mode: replace" "golden_x: dont_care" "coarse_cells: true" \
 		"reset: {rx_rst_n: 0$(comma) hresetn: 0}" "reset_cycles: 4" "hints: ['in/stages']") > $(3)/rtl_synth.yaml && \
 	$(call equivalence_job,synth.v,placed.v,synth_placed.json,"registers: paired") > $(3)/synth_placed.yaml && \
