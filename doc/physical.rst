@@ -452,7 +452,10 @@ flops, a port off its edge or order or on the south edge, a scan chain that brea
 clocks, ends on a synchronizer's first stage or on a flop without reset, or differs from its clock's other chains by
 more than 10%, a scan flop outside the chains, a scan enable not reached through a tree
 of fan-out 8 or less, and a signal layer outside Metal1 to Metal5 or any shape on
-TopMetal2.
+TopMetal2. Since release 1.3 it also counts the spares by group and kind and fails on a
+spare that is not FIXED, a spare flop outside the chains or at a chain's end, or a spare
+input not held by its group's ties. ``make spare-distance`` holds every register to the
+distances of the spare plan (Spare cells).
 
 ECO revision
 ------------

@@ -72,3 +72,9 @@ r13-base-6,efb099c,routed base with the drive-2 spare plan (quick sign-off slack
 r13-metal-11,8890dd2,metal revisions of both steppings on r13-base-6 (slack electrical),+0.642 / +0.764,0,+0.054 / +0.056,,0,,"base metal PASS; ECO metal 6 pins of one net over 0.8 ns (u_ahb.u_h.cmd_addr[7], 0.853 ns): no spare buffer within two thirds of the branch of that hclk command register"
 r13-eco-1,8890dd2,ECO on r13-base-6 (quick sign-off slack electrical frozen),+0.762,0,+0.056 (fast at 60 ps),,0,1750156,"319 cells added, 11 resized, one resized buffer moved by a site, which a frozen placement failed; the ECO is held to 2% of moves and to every spare by eco-figures instead"
 r13-reset-1,937f4d5,planned reset trees on the spared base in a folder of their own (quick sign-off slack electrical),+0.718,0,+0.038 (fast),,0,,"rx_clk reset pins 0.65 to 0.86 ns behind the test-mode multiplexer at the slow corner (4.71 ns in release 1.2); rx recovery +6.52 ns slow; 274 + 36 tree buffers; into the base"
+rec-1.3,3cefffb,figure checks of the base with --record (bench size placement routing power slack exceptions constrained),+0.642,0,+0.054 (fast),,0,1747859,"17 figures recorded; 61.1 mW; 1,970 spares"
+eco-rec-1.3,3cefffb,figure checks of the ECO with --record,+0.762,0,+0.056 (fast at 60 ps),,0,1750156,"17 figures recorded; 61.1 mW"
+metal-rec-1.3,3cefffb,figure checks of the base's metal revision with --record; lock design coverage crossings equiv frozen gatesim rtl lvs drc antenna run beside it (run m14),+0.642,0,+0.054 (fast),,0,1747859,"all passed; 75 delta cells and 22 buffers on spares; masks Metal1 to Metal4 and Via1 to Via3"
+eco-metal-rec-1.3,3cefffb,figure checks of the ECO's metal revision with --record,+0.764,0,+0.056 (fast at 60 ps),,0,1750156,"17 figures recorded; electrical open: one net 0.853 ns over 0.8 ns"
+ci-1.3a,3cefffb,.ci/run on a clean clone (make ci),,,,,,,"failed after 804 s: the equivalence of the placed netlist had no partner for the 138 spare flops (inconclusive); fixed in 5e8e551"
+ci-1.3,5e8e551,.ci/run on a clean clone (make ci),,,,,,,"passed in 833 s, with the metal revision's lock design and bench checks and the patch self-tests"
