@@ -52,35 +52,31 @@ block's crossings, which the block's own constraints bound and exempt from
 hold, so at chip level the two clocks are declared asynchronous and no
 further exception is needed inside the block.
 
-The port budgets below count from the mean arrival of the clock at the
-block's registers, not at its clock pin. The chip's clock tree therefore has
-to reach each clock pin early by the block's insertion delay, so that the
-neighbours' registers and the block's see the same mean edge. The insertion
-delays of the routed block, from the clock pin to the registers' and the
-SRAMs' clock pins in functional mode, are below (ns, propagated with the
-sign-off parasitics, half-way between the early and late arrival, from the
-base of run rec-1.2, whose layout release-1.2 rebuilds). The ECO revision has
-the same tree. Release 1.2's tree is 0.164 ns earlier than release 1.1's
-(1.973 ns mean at the slow corner), so the chip's tree must be balanced again
-for release 1.2. Release 1.0's tree was later still (3.016 ns). The physical
-notes derive the targets of 2.0 ns and of 0.17 ns from the mean (Ponokai-UBR
-physical design, Clock tree).
+The clock insertion delays at the block's clock ports, to the registers and to the
+SRAMs' clock pins in functional mode, are below (ns, propagated with the sign-off
+parasitics, half-way between the early and late arrival, from the base of run
+release-1.3). The ECO revision and both metal revisions have the same tree. Release 1.3's
+tree is 0.103 ns later than release 1.2's (1.809 ns mean at the slow corner), because the
+spare flops are sinks of it and the spares and reset trees moved the placement, so the
+chip's tree must be balanced again for release 1.3. The physical notes derive the targets
+of 2.0 ns and of 0.17 ns from the mean (Ponokai-UBR physical design, Clock tree).
 
 ==========  =======  =====================  =====================  =====
 clock       corner   registers              SRAM clock pins        skew
                      min / mean / max       min / mean / max
 ==========  =======  =====================  =====================  =====
-``rx_clk``  slow     1.753 / 1.809 / 1.963  1.609 / 1.679 / 1.730  0.210
-``rx_clk``  typical  1.123 / 1.183 / 1.303  1.048 / 1.087 / 1.155  0.179
-``rx_clk``  fast     0.770 / 0.825 / 0.925  0.732 / 0.753 / 0.824  0.155
-``hclk``    slow     0.831 / 0.841 / 0.847  none                   0.015
-``hclk``    typical  0.553 / 0.563 / 0.568  none                   0.016
-``hclk``    fast     0.396 / 0.407 / 0.412  none                   0.016
+``rx_clk``  slow     1.847 / 1.912 / 2.038  1.683 / 1.763 / 1.952  0.191
+``rx_clk``  typical  1.185 / 1.245 / 1.349  1.088 / 1.138 / 1.270  0.164
+``rx_clk``  fast     0.810 / 0.864 / 0.955  0.751 / 0.789 / 0.882  0.145
+``hclk``    slow     0.908 / 0.931 / 0.940  none                   0.032
+``hclk``    typical  0.585 / 0.599 / 0.604  none                   0.019
+``hclk``    fast     0.405 / 0.413 / 0.417  none                   0.012
 ==========  =======  =====================  =====================  =====
 
 The skew column is the spread of the registers' arrivals. The rx_clk tree
-has 10,909 register sinks, 9,355 of them behind its 39 clock gates, and the
-ten SRAM clock pins, the hclk tree 468 register sinks. ``make timing-lists`` writes these figures for a sign-off run
+has 11,045 register sinks (136 of them spare flops), most of them behind its
+39 clock gates, and the ten SRAM clock pins, the hclk tree 470 register sinks
+(2 spare flops). ``make timing-lists`` writes these figures for a sign-off run
 (``clock_summary.tsv``).
 
 Each clock must run while its reset is released, because the release passes

@@ -78,3 +78,7 @@ metal-rec-1.3,3cefffb,figure checks of the base's metal revision with --record; 
 eco-metal-rec-1.3,3cefffb,figure checks of the ECO's metal revision with --record,+0.764,0,+0.056 (fast at 60 ps),,0,1750156,"17 figures recorded; electrical open: one net 0.853 ns over 0.8 ns"
 ci-1.3a,3cefffb,.ci/run on a clean clone (make ci),,,,,,,"failed after 804 s: the equivalence of the placed netlist had no partner for the 138 spare flops (inconclusive); fixed in 5e8e551"
 ci-1.3,5e8e551,.ci/run on a clean clone (make ci),,,,,,,"passed in 833 s, with the metal revision's lock design and bench checks and the patch self-tests"
+release-1.3,3cefffb,make -k signoff --release from an empty clone beside the lock: four revisions,+0.642 / +0.762 / +0.642 / +0.764,0,+0.054 / +0.056 / +0.054 / +0.056 (fast),,0,1747859 / 1750156 / 1747859 / 1750156,"exit 2 after 7,361 s; SIGNOFF PASS ubr (31 passed) ubr_eco (32) ubr_metal (31); SIGNOFF FAIL ubr_eco_metal (30 passed, electrical: 8 pins over 0.8 ns); clock-lead-check failed in every revision (two SRAM leads -0.007 to -0.001 ns), so the views after it were skipped; DEFs equal to the records (694320be d7f92a72 583883ec abf9ad57)"
+views-1.3,3cefffb,make views for each revision in release-1.3's clone after the run,,,,,,,"views check passed for base eco metal eco_metal"
+drc-extra-base-1.3,3cefffb,make drc-extra-base on the GDS of the record build (same DEF as release-1.3),,,,,0,,"PASS, 862 rules, no marker, 53 min on 4 threads"
+drc-extra-metal-1.3,3cefffb,make drc-extra-metal on the GDS of the record build (same DEF as release-1.3),,,,,0,,"PASS, 862 rules, no marker, 52 min on 4 threads"
