@@ -147,7 +147,12 @@ Open
   lead their bank registers by -0.004 and -0.002 ns at the slow corner (-0.007 and -0.001
   ns in the ECO) against the physical notes' 0 to 0.5 ns. The drive-2 spare plan moved the
   tree after the last lead check, which read +0.067 to +0.231 ns on the drive-1 plan's
-  base. Hold at those SRAMs' inputs and their read paths pass sign-off. The lists of every
+  base. The tree step's log gives the cause: on this tree those two clock pins joined only
+  one level above their read registers' leaf net (``clknet_10_2__f_rx_clk``,
+  ``clknet_10_23__f_rx_clk``) where the others joined two, because the net two levels up
+  had no room under the fan-out limit of 8, and one level buys no lead. Hold at those
+  SRAMs' inputs and their read paths pass sign-off. A fix (a branch buffer where the net
+  two levels up is full) changes the base and needs another release run. The lists of every
   revision failed on it, so the release run skipped the views after them, and ``make views``
   made and checked all four in the release's clone afterwards.
 - The ECO moved one resized buffer by one site, which the plan's frozen placement would

@@ -28,7 +28,7 @@ yellow (run rec-1.3).
 | 1.1 | 7bce838 | area recovery: 9.8% less cell area, 6.8% smaller die, same function; not signed off under the release bars (mutants open, runs/release_1_1.rst) | `git checkout 7bce838`, then `make -k signoff SIGNOFF_FLAGS=--release` |
 | 1.1.1 | 2f8b0a6 | revision 1.1 signed off: the same RTL and layouts, a top-level testbench that catches 26 of 30 drawn mutants, a check of the gated clocks' windows, the kit's extra DRC rules on both revisions (runs/release_1_1_1.rst) | `git checkout 2f8b0a6`, then `make -k signoff SIGNOFF_FLAGS=--release` |
 | 1.2 | b1fbea9 | power recovery: 36% less power in the workload (93.5 to 60.0 mW) by clock gates, same function, outline, pins, macros and grid (runs/release_1_2.rst) | `git checkout b1fbea9`, then `make -k signoff SIGNOFF_FLAGS=--release` |
-| 1.3 | 3cefffb | spare cells in the base, planned reset trees, and a metal revision of each stepping (FORMAT_COUNT write clears it, ID 0x55425202) on Metal1 to Metal4 and Via1 to Via3 only (runs/release_1_3.rst) | `git checkout 3cefffb`, then `make -k signoff SIGNOFF_FLAGS=--release` |
+| 1.3 | 3cefffb | spare cells in the base, planned reset trees, and a metal revision of each stepping (FORMAT_COUNT write clears it, ID 0x55425202) on Metal1 to Metal4 and Via1 to Via3 only; not signed off under the release bars (the ECO metal revision's transitions and the SRAM lead check open, runs/release_1_3.rst) | `git checkout 3cefffb`, then `make -k signoff SIGNOFF_FLAGS=--release` |
 
 Release 1.3 places spare cells in the base and proves them with a metal
 revision of each stepping. 69 clusters on a grid of at most 215 um over the
