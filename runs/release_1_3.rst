@@ -161,4 +161,13 @@ Open
 
 Both open items stand in ``signoff/pending``.
 
-RELEASE_DRC
+The kit's extra DRC rules
+-------------------------
+
+``make drc-extra-base``, ``drc-extra-eco``, ``drc-extra-metal`` and ``drc-extra-eco-metal``
+ran sign-off's drc check with the kit's extra rule sets on the four GDS files of the
+record build, whose DEFs equal the release's: PASS, 862 rules, no marker, in each (51 to
+53 minutes on four threads, the base's and the metal revision's one after the other beside
+the release run, the ECO's and the ECO metal revision's side by side after it). The ECO's
+first start was stopped at 4 GB of free memory while the release ran and was started
+again.

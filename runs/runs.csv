@@ -82,3 +82,5 @@ release-1.3,3cefffb,make -k signoff --release from an empty clone beside the loc
 views-1.3,3cefffb,make views for each revision in release-1.3's clone after the run,,,,,,,"views check passed for base eco metal eco_metal"
 drc-extra-base-1.3,3cefffb,make drc-extra-base on the GDS of the record build (same DEF as release-1.3),,,,,0,,"PASS, 862 rules, no marker, 53 min on 4 threads"
 drc-extra-metal-1.3,3cefffb,make drc-extra-metal on the GDS of the record build (same DEF as release-1.3),,,,,0,,"PASS, 862 rules, no marker, 52 min on 4 threads"
+drc-extra-eco-1.3,3cefffb,make drc-extra-eco on the GDS of the record build (same DEF as release-1.3),,,,,0,,"PASS, 862 rules, no marker, 51 min on 4 threads"
+drc-extra-eco-metal-1.3,3cefffb,make drc-extra-eco-metal on the GDS of the record build (same DEF as release-1.3),,,,,0,,"PASS, 862 rules, no marker, 51 min on 4 threads"
