@@ -71,22 +71,25 @@ foreach entry $::ubr_sram_clocks {
         utl::error FLW 931 "$name: no register found on its read data"
     }
 
-    # For the nearest leaf that has one, the highest net within UBR_SRAM_CLOCK_LEVELS above it
-    # that still has room for one more load under the kit's fan-out limit; never the leaf itself.
+    # The net UBR_SRAM_CLOCK_LEVELS above the nearest leaf that has room there for one more load
+    # under the kit's fan-out limit; never the leaf itself. Only where no leaf of the read
+    # registers has room that high does the pin take the highest lower net with room, nearest
+    # leaf first.
     set target ""
+    set joined 0
     foreach entry [lsort -integer -index 0 $leaves] {
-        set leaf [lindex $entry 1]
-        set net $leaf
+        set net [lindex $entry 1]
         for {set level 1} {$level <= $::env(UBR_SRAM_CLOCK_LEVELS)} {incr level} {
             set parent [tree_driver_input $net]
             if {$parent eq "" || [$parent getName] eq $root_name} break
             set net $parent
-            if {[llength [$net getITerms]] - 1 < $::env(UBR_CLOCK_MAX_FANOUT)} {
+            if {$level > $joined && [llength [$net getITerms]] - 1 < $::env(UBR_CLOCK_MAX_FANOUT)} {
                 set target $net
                 set joined $level
+                set leaf [lindex $entry 1]
             }
         }
-        if {$target ne ""} break
+        if {$joined == $::env(UBR_SRAM_CLOCK_LEVELS)} break
     }
     if {$target eq ""} {
         utl::error FLW 933 "$name: no tree net above the leaves of its read registers has room for its clock pin"
@@ -95,6 +98,15 @@ foreach entry $::ubr_sram_clocks {
     $clock_pin connect $target
     odb::dbNet_destroy $parked
 
+    # Joined at full height, a buffer of its own stands between the tree net and the pin. Joined
+    # lower, the pin takes the tree net unbuffered, one buffer ahead of its registers as at full
+    # height: two banks whose read registers share one upper net had left the second one level
+    # above its leaf behind a buffer of its own, clocked with its registers instead of ahead of
+    # them (lead -0.004 ns).
+    if {$joined < $::env(UBR_SRAM_CLOCK_LEVELS)} {
+        utl::info FLW 935 "$name clock pin joins [$target getName] unbuffered, $joined levels above [$leaf getName]"
+        continue
+    }
     # A buffer of its own keeps the pin's slew within the macro's limit on the upper net.
     set short [string map {. _} [string range $name 0 [string last .u_macro $name]-1]]
     insert_buffer -buffer_cell $::env(UBR_SRAM_CLOCK_BUFFER) -load_pins [get_pins $name/A_CLK] \
