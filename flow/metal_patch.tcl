@@ -310,13 +310,98 @@ foreach cell [concat $first $rest] {
 # BUFFERS ON LONG NETS
 # A net longer than UBR_METAL_BUFFER_REACH gets the free spare buffer nearest its driver,
 # where that buffer lies within half of the net's span of the driver. The base nets that
-# gain loads go first, because nothing else can ease their drivers.
+# gain loads go first, because nothing else can ease their drivers. Where every buffer in
+# reach is taken, two free spare inverters of one group stand in for one: the hclk command
+# registers had four spare buffers within 200 um for six base nets that needed one.
 set reach_limit [expr {round($::env(UBR_METAL_BUFFER_REACH) * $dbu)}]
 set buffers 0
 
+# The nearest free spare of a master to a point, as {index distance}, or {-1 0}; the spare at
+# index `skip` does not count.
+proc nearest_free {master x y {skip -1}} {
+    upvar free free
+    set best -1
+    set distance 0
+    set index 0
+    if {![dict exists $free $master]} { return {-1 0} }
+    foreach candidate [dict get $free $master] {
+        lassign $candidate inst spare_x spare_y
+        if {$index == $skip} {
+            incr index
+            continue
+        }
+        set here [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$best < 0 || $here < $distance} {
+            set best $index
+            set distance $here
+        }
+        incr index
+    }
+    return [list $best $distance]
+}
+# Takes a free spare off the list, frees its input from its tie net and returns it.
+proc take_spare {master index} {
+    upvar free free touched touched
+    set spare [lindex [dict get $free $master] $index 0]
+    dict set free $master [lreplace [dict get $free $master] $index $index]
+    $spare setDoNotTouch 0
+    set input [$spare findITerm A]
+    set tie [$input getNet]
+    $tie setDoNotTouch 0
+    dict set touched [$tie getName] $tie
+    $input disconnect
+    return $spare
+}
+# A repeater from net `from` to net `to` near a point and within `limit` of it: a free spare
+# buffer, else two free spare inverters of one group (the second the nearest free inverter to
+# the first, within 20 um). Returns a text for the log, or "" when none is in reach.
+proc add_repeater {from to x y limit} {
+    upvar free free touched touched mapped mapped buffers buffers block block dbu dbu
+    lassign [nearest_free sg13g2_buf_4 $x $y] index distance
+    if {$index >= 0 && $distance <= $limit} {
+        set buffer [take_spare sg13g2_buf_4 $index]
+        [$buffer findITerm A] connect $from
+        [$buffer findITerm X] connect $to
+        dict set mapped "buffer_$buffers" [list [$buffer getName] [expr {$distance / double($dbu)}]]
+        incr buffers
+        return [$buffer getName]
+    }
+    lassign [nearest_free sg13g2_inv_2 $x $y] index distance
+    if {$index < 0 || $distance > $limit} { return "" }
+    set first [lindex [dict get $free sg13g2_inv_2] $index]
+    lassign [nearest_free sg13g2_inv_2 [lindex $first 1] [lindex $first 2] $index] other gap
+    if {$other < 0 || $gap > 20 * $dbu} { return "" }
+    set second [lindex [dict get $free sg13g2_inv_2] $other 0]
+    set first [take_spare sg13g2_inv_2 $index]
+    set second [take_spare sg13g2_inv_2 [lsearch -index 0 [dict get $free sg13g2_inv_2] $second]]
+    set middle [odb::dbNet_create $block "metal_buffer_${buffers}_inverted"]
+    dict set touched [$middle getName] $middle
+    [$first findITerm A] connect $from
+    [$first findITerm Y] connect $middle
+    [$second findITerm A] connect $middle
+    [$second findITerm Y] connect $to
+    dict set mapped "buffer_${buffers}_first" [list [$first getName] [expr {$distance / double($dbu)}]]
+    dict set mapped "buffer_${buffers}_second" [list [$second getName] [expr {$distance / double($dbu)}]]
+    incr buffers
+    return "[$first getName] and [$second getName]"
+}
+
+# The drive strength of a net's driver from its master's name (sg13g2_..._N), 1 for a port.
+proc drive_of {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {_([0-9]+)$} [[[$driver getInst] getMaster] getName] -> drive]} {
+        return 1
+    }
+    return $drive
+}
+
 # A base net that gains loads far from its driver reaches them through the free spare
-# buffer nearest its driver, if that buffer cuts the branch by a third or more, so that the
-# base net itself only gains a short branch.
+# repeater nearest its driver, if that repeater cuts the branch by a third or more, so that
+# the base net itself only gains a short branch. The nets go in order of their new reach over
+# their driver's strength, so that the weakest drivers with the longest branches take the
+# repeaters: a drive-1 register was left without one at 0.853 ns while drive-2 registers
+# around it took the repeaters in reach.
+set queue {}
 foreach name [dict keys $extended] {
     set net [dict get $extended $name]
     set driver [$net getFirstOutput]
@@ -336,45 +421,28 @@ foreach name [dict keys $extended] {
         set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
     }
     if {$reach <= $reach_limit} continue
-    set best -1
-    set distance 0
-    set index 0
-    foreach candidate [dict get $free sg13g2_buf_4] {
-        lassign $candidate inst spare_x spare_y
-        set here [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-        if {$best < 0 || $here < $distance} {
-            set best $index
-            set distance $here
-        }
-        incr index
-    }
-    if {$best < 0 || $distance > $reach * 2 / 3} {
+    lappend queue [list [expr {double($reach) / [drive_of $net]}] $name $net $x $y $loads $reach]
+}
+foreach entry [lsort -real -decreasing -index 0 $queue] {
+    lassign $entry severity name net x y loads reach
+    set driven [odb::dbNet_create $block "metal_buffer_$buffers"]
+    set through [add_repeater $net $driven $x $y [expr {$reach * 2 / 3}]]
+    if {$through eq ""} {
+        odb::dbNet_destroy $driven
         puts [format "METAL no spare buffer near the driver of %s (new loads %.0f um away)" $name [expr {$reach / double($dbu)}]]
         continue
     }
-    set buffer [lindex [dict get $free sg13g2_buf_4] $best 0]
-    dict set free sg13g2_buf_4 [lreplace [dict get $free sg13g2_buf_4] $best $best]
-    $buffer setDoNotTouch 0
-    set input [$buffer findITerm A]
-    set tie [$input getNet]
-    $tie setDoNotTouch 0
-    dict set touched [$tie getName] $tie
-    $input disconnect
-    set driven [odb::dbNet_create $block "metal_buffer_$buffers"]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $driven
     }
-    $input connect $net
-    [$buffer findITerm X] connect $driven
     dict set touched [$driven getName] $driven
-    dict set mapped "buffer_$buffers" [list [$buffer getName] [expr {$distance / double($dbu)}]]
-    puts [format "METAL buffer %-30s new loads %6.0f um away, through %s" $name [expr {$reach / double($dbu)}] [$buffer getName]]
-    incr buffers
+    puts [format "METAL buffer %-30s new loads %6.0f um away, through %s" $name [expr {$reach / double($dbu)}] $through]
 }
 
 # A spare gate, or a base cell of drive 1 or 2 whose net now runs to a spare, drives its
-# long net through the buffer.
+# long net through the repeater, in the same order of span over drive.
+set queue {}
 foreach bit [dict keys $net_of] {
     set net [dict get $net_of $bit]
     if {[dict exists $extended [$net getName]]} continue
@@ -389,41 +457,23 @@ foreach bit [dict keys $net_of] {
     }
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {$span <= $reach_limit} continue
+    lappend queue [list [expr {double($span) / [drive_of $net]}] $net $driver $span]
+}
+foreach entry [lsort -real -decreasing -index 0 $queue] {
+    lassign $entry severity net driver span
     lassign [place_of [$driver getInst]] x y
-    set best -1
-    set distance 0
-    set index 0
-    foreach candidate [dict get $free sg13g2_buf_4] {
-        lassign $candidate inst spare_x spare_y
-        set here [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-        if {$best < 0 || $here < $distance} {
-            set best $index
-            set distance $here
-        }
-        incr index
-    }
-    if {$best < 0 || $distance > $span / 2} {
+    set driven [odb::dbNet_create $block "metal_buffer_$buffers"]
+    set through [add_repeater $driven $net $x $y [expr {$span / 2}]]
+    if {$through eq ""} {
+        odb::dbNet_destroy $driven
         puts [format "METAL no spare buffer near the driver of %s (%.0f um long)" [$net getName] [expr {$span / double($dbu)}]]
         continue
     }
-    set buffer [lindex [dict get $free sg13g2_buf_4] $best 0]
-    dict set free sg13g2_buf_4 [lreplace [dict get $free sg13g2_buf_4] $best $best]
-    $buffer setDoNotTouch 0
-    set input [$buffer findITerm A]
-    set tie [$input getNet]
-    $tie setDoNotTouch 0
-    dict set touched [$tie getName] $tie
-    $input disconnect
-    set driven [odb::dbNet_create $block "metal_buffer_$buffers"]
     $driver disconnect
     $driver connect $driven
-    $input connect $driven
-    [$buffer findITerm X] connect $net
     dict set touched [$driven getName] $driven
     dict set touched [$net getName] $net
-    dict set mapped "buffer_$buffers" [list [$buffer getName] [expr {$distance / double($dbu)}]]
-    puts [format "METAL buffer %-30s %6.0f um long through %s" [$net getName] [expr {$span / double($dbu)}] [$buffer getName]]
-    incr buffers
+    puts [format "METAL buffer %-30s %6.0f um long through %s" [$net getName] [expr {$span / double($dbu)}] $through]
 }
 
 

@@ -11,8 +11,9 @@ DELTA_TABLE := eco/metal_connections.txt
 DELTA_MASTERS := sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_buf_4
 METAL_LAYERS := Metal2-Metal4
 METAL_PATCH_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
-# A drive-1 cell drives at most this span (um, half perimeter) before a spare buffer takes over.
-METAL_BUFFER_REACH := 250
+# A drive-1 cell drives at most this span (um, half perimeter) before a spare buffer takes over:
+# an XNOR2 of drive 1 reached 0.81 ns over 246 um at the slow corner, against the ECO's 0.8 ns.
+METAL_BUFFER_REACH := 200
 METAL_SESSION = $(PNR) -exit -no_init -threads $(TOOL_THREADS)
 METAL_PLATFORM := PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 UBR_SRAM_MASTERS="$(SRAM_MASTERS)"
 
@@ -34,7 +35,7 @@ $(DELTA_DIR)/delta.tcl: $(DELTA_DIR)/delta.v $(DELTA_TABLE) scripts/metal_delta.
 # $(call metal_layout,variant,start variant,flow config)
 define metal_layout
 $(ORFS_WORK)/results/ihp-sg13g2/$(TOP)/$(1)/patch/patched.def: $(ORFS_WORK)/results/ihp-sg13g2/$(TOP)/$(2)/6_final.def \
-		$(DELTA_DIR)/delta.tcl flow/metal_patch.tcl
+		$(DELTA_DIR)/delta.tcl flow/metal_patch.tcl mk/metal_layout.mk
 	@mkdir -p $$(@D)
 	UBR_METAL_START=$(abspath $(ORFS_WORK)/results/ihp-sg13g2/$(TOP)/$(2)/6_final.odb) \
 	UBR_METAL_DELTA=$(abspath $(DELTA_DIR)/delta.tcl) UBR_METAL_TOUCHED=$$(abspath $$(@D))/touched.txt \
