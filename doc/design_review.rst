@@ -667,7 +667,23 @@ the script and not by moving a spare after the change was known:
   wire and gains a branch from a tap on its own wire.
 - Nets that reach Metal5 lie over some spares' pins, so those spares cannot
   be reached without moving such a net. The script leaves them out (44 to
-  53 of the spares, depending on the stepping's routing).
+  53 of the spares in the first build of the release, 66 in the second,
+  depending on the routing).
 - Drive-1 gates on nets between clusters (250 to 400 um) missed the ECO's
   0.8 ns transition limit. The spare plan moved to drive-2 gates and two
   buffers a cluster, and the script buffers long nets.
+
+The first release run of 1.3 (release-1.3) found two more, each fixed in the
+flow or the script and judged again on all four revisions:
+
+- Two node-table SRAMs joined the clock tree one level above their read
+  registers' leaf behind a buffer of their own, because their partner bank
+  had taken the last place two levels up, and so were clocked with their
+  registers (lead -0.004 and -0.002 ns against 0 to 0.5 ns). Such a pin now
+  joins one level up without its own buffer and stays one buffer ahead (runs
+  r13g-cts-a and r13g-cts-b).
+- The ECO's metal revision left a drive-1 command register at 0.853 ns on its
+  tapped net, because drive-2 registers around it had taken the spare buffers
+  in reach. Nets now take repeaters in order of span over drive, two spare
+  inverters of a group stand in where no buffer is in reach, and the reach
+  falls from 250 to 200 um (runs r13g-metal-a and r13g-metal-b).

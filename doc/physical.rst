@@ -265,6 +265,14 @@ branch:
   left two pins on nets one level up and behind their registers, at -0.068 and -0.017 ns of
   lead (run r12-route-6). With the buffer beside the driver the long wire is the SRAM's own,
   which only trims its lead.
+- Since release 1.3's second build, a pin that finds no room two levels up joins the net one
+  level above its read registers' leaf without a buffer of its own, so that it stays one
+  buffer ahead of its registers. In release-1.3 the two banks of node-table pairs 0 and 1
+  share their read registers' upper net, the first bank took its last place, and the second
+  joined one level up behind its own buffer, clocked with its registers (-0.004 and
+  -0.002 ns of lead). Taking instead the nearest other net two levels above any rx_clk leaf
+  sent those pins 570 to 700 um away and pushed a third bank off its own net (run r13g-cts-a),
+  so it was not kept.
 
 The trunk keeps release 1.1's settings. The tree has more cells than release 1.1's, because
 each gate's branch is clustered on its own, but 9,355 of the 10,909 registers are now
@@ -430,6 +438,14 @@ database of the base and of the ECO revision:
   wires. Every other net whose pins changed, the tie nets of every group that lends a
   spare, and the nets whose Metal1 to Metal2 wires lie on a used spare's pins (unless they
   reach Metal5) lose their wires.
+- A net that now spans more than 200 um (``METAL_BUFFER_REACH``) from a driver of drive 1
+  or 2, and a base net whose new loads lie that far from its driver, is driven through a
+  repeater: the free spare buffer nearest the driver, or, where every buffer in reach is
+  taken, two free spare inverters of one group. The nets take repeaters in order of their
+  span over their driver's drive, so that the weakest drivers of the longest nets come
+  first. A drive-1 XNOR2 read 0.81 ns over 246 um at the slow corner, and a drive-1
+  command register 0.853 ns over 259 um, against the ECO's 0.8 ns, while drive-2
+  registers around it had taken the buffers in reach (release-1.3).
 - ``flow/metal_route.tcl`` routes those nets in a scratch layout read from the patched
   DEF. Every other net is turned into a special net whose shapes are its wires, so the
   router moves none of them. A net that gains loads gets a tap net from its new loads to a

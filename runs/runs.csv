@@ -84,3 +84,12 @@ drc-extra-base-1.3,3cefffb,make drc-extra-base on the GDS of the record build (s
 drc-extra-metal-1.3,3cefffb,make drc-extra-metal on the GDS of the record build (same DEF as release-1.3),,,,,0,,"PASS, 862 rules, no marker, 52 min on 4 threads"
 drc-extra-eco-1.3,3cefffb,make drc-extra-eco on the GDS of the record build (same DEF as release-1.3),,,,,0,,"PASS, 862 rules, no marker, 51 min on 4 threads"
 drc-extra-eco-metal-1.3,3cefffb,make drc-extra-eco-metal on the GDS of the record build (same DEF as release-1.3),,,,,0,,"PASS, 862 rules, no marker, 51 min on 4 threads"
+power-cts-1.3b,working tree before 81f0aa1,make power-cts: the power check of sign-off 1.6d on the clock-tree stage's layout (retried),,,,,,,"failed as in release 1.2: extraction found no routed net; no power figure at the clock-tree stage"
+r13g-cts-a,working tree before 81f0aa1,clock tree: an SRAM pin with no room two levels above its read registers' leaf takes the nearest other net two levels above any rx_clk leaf,,,,,,,"not kept: pair 0 bank 1 joined 571 um away and pushed pair 1 bank 0 onto a net 698 um away (FLW-0932 and FLW-0934 in the tree step's log); not routed"
+r13g-cts-b,81f0aa1,"clock tree: such a pin joins one level up, unbuffered; routed, quick sign-off slack and electrical, make clock-lead-check",+0.852,0,+0.030 (fast),,,,"SRAM leads +0.128 to +0.246 ns, all 10 within 0 to 0.5 ns (were -0.004 and -0.002 ns on pairs 0 and 1 bank 1)"
+r13g-metal-a,working tree before 34cdf26,"metal revisions: two spare inverters stand in for a spare buffer, reach 200 um",,,,,,,"not timed: the patch log still left cmd_addr[7] (drive 1, 259 um) without a repeater, since drive-2 registers around it took the buffers in reach; two inverter pairs used"
+r13g-metal-b,34cdf26,"metal revisions: nets take repeaters in order of span over drive; quick sign-off slack and electrical of all four revisions",+0.852 / +0.830 / +0.848 / +0.830,0,+0.030 / +0.047 / +0.030 / +0.047 (fast),,,,"electrical passed in all four (ECO's metal revision: worst under 0.8 ns, was 8 pins up to 0.853 ns); cmd_addr[7] through spare_c37_buf_0"
+rec-1.3b,34cdf26,figure checks of the base with --record (bench size placement routing power slack exceptions constrained),+0.852,0,+0.030 (fast),,0,1748058,"17 figures recorded; 60.94 mW; SRAM leads +0.128 to +0.246 ns (make clock-lead-check on run r13g-cts-b's timing)"
+eco-rec-1.3b,34cdf26,figure checks of the ECO with --record,+0.830,0,+0.047 (fast at 60 ps),,0,1749314,"17 figures recorded; 60.96 mW; eco-figures: 175 cells added, 6 resized, 0 of the base's moved, hold cells 0.86%"
+metal-rec-1.3b,34cdf26,figure checks of the base's metal revision with --record,+0.848,0,+0.030 (fast),,0,1748058,"17 figures recorded; 60.96 mW; 75 delta cells and 30 repeaters (2 of them inverter pairs) on 107 spares; masks Metal1 to Metal4 and Via1 to Via3 (322 nets)"
+eco-metal-rec-1.3b,34cdf26,figure checks of the ECO's metal revision with --record; lock design antenna equiv crossings frozen electrical clocks gatesim drc lvs rtl run beside it (run chk14),+0.830,0,+0.047 (fast at 60 ps),,0,1749314,"17 figures recorded; all beside it passed, electrical worst 0.783 ns (limit 0.8), once the pending row was removed"
