@@ -55,8 +55,8 @@ further exception is needed inside the block.
 The clock insertion delays at the block's clock ports, to the registers and to the
 SRAMs' clock pins in functional mode, are below (ns, propagated with the sign-off
 parasitics, half-way between the early and late arrival, from the base of run
-release-1.3). The ECO revision and both metal revisions have the same tree. Release 1.3's
-tree is 0.103 ns later than release 1.2's (1.809 ns mean at the slow corner), because the
+release-1.3b). The ECO revision and both metal revisions have the same tree. Release 1.3's
+tree is 0.101 ns later than release 1.2's (1.809 ns mean at the slow corner), because the
 spare flops are sinks of it and the spares and reset trees moved the placement, so the
 chip's tree must be balanced again for release 1.3. The physical notes derive the targets
 of 2.0 ns and of 0.17 ns from the mean (Ponokai-UBR physical design, Clock tree).
@@ -65,12 +65,12 @@ of 2.0 ns and of 0.17 ns from the mean (Ponokai-UBR physical design, Clock tree)
 clock       corner   registers              SRAM clock pins        skew
                      min / mean / max       min / mean / max
 ==========  =======  =====================  =====================  =====
-``rx_clk``  slow     1.847 / 1.912 / 2.038  1.683 / 1.763 / 1.952  0.191
-``rx_clk``  typical  1.185 / 1.245 / 1.349  1.088 / 1.138 / 1.270  0.164
-``rx_clk``  fast     0.810 / 0.864 / 0.955  0.751 / 0.789 / 0.882  0.145
-``hclk``    slow     0.908 / 0.931 / 0.940  none                   0.032
-``hclk``    typical  0.585 / 0.599 / 0.604  none                   0.019
-``hclk``    fast     0.405 / 0.413 / 0.417  none                   0.012
+``rx_clk``  slow     1.840 / 1.910 / 2.035  1.690 / 1.729 / 1.798  0.196
+``rx_clk``  typical  1.183 / 1.245 / 1.334  1.077 / 1.118 / 1.176  0.151
+``rx_clk``  fast     0.810 / 0.866 / 0.929  0.743 / 0.777 / 0.823  0.120
+``hclk``    slow     0.916 / 0.937 / 0.947  none                   0.031
+``hclk``    typical  0.592 / 0.605 / 0.611  none                   0.018
+``hclk``    fast     0.411 / 0.418 / 0.422  none                   0.012
 ==========  =======  =====================  =====================  =====
 
 The skew column is the spread of the registers' arrivals. The rx_clk tree

@@ -93,3 +93,6 @@ rec-1.3b,34cdf26,figure checks of the base with --record (bench size placement r
 eco-rec-1.3b,34cdf26,figure checks of the ECO with --record,+0.830,0,+0.047 (fast at 60 ps),,0,1749314,"17 figures recorded; 60.96 mW; eco-figures: 175 cells added, 6 resized, 0 of the base's moved, hold cells 0.86%"
 metal-rec-1.3b,34cdf26,figure checks of the base's metal revision with --record,+0.848,0,+0.030 (fast),,0,1748058,"17 figures recorded; 60.96 mW; 75 delta cells and 30 repeaters (2 of them inverter pairs) on 107 spares; masks Metal1 to Metal4 and Via1 to Via3 (322 nets)"
 eco-metal-rec-1.3b,34cdf26,figure checks of the ECO's metal revision with --record; lock design antenna equiv crossings frozen electrical clocks gatesim drc lvs rtl run beside it (run chk14),+0.830,0,+0.047 (fast at 60 ps),,0,1749314,"17 figures recorded; all beside it passed, electrical worst 0.783 ns (limit 0.8), once the pending row was removed"
+release-1.3b,9ccc24c,make -k signoff --release from an empty clone beside the lock: four revisions,+0.852 / +0.830 / +0.848 / +0.830,0,+0.030 / +0.047 / +0.030 / +0.047 (fast),,0,1748058 / 1749314 / 1748058 / 1749314,"exit 0 after 9,326 s; SIGNOFF PASS ubr (31 passed) ubr_eco (32) ubr_metal (31) ubr_eco_metal (31); every clock list, own check and view passed; DEFs equal to the records (49409e49 d9f1e2fc ce6f60f2 081f9897)"
+drc-extra-base-1.3b,9ccc24c,make drc-extra-base on the GDS of the record build (same DEF as release-1.3b),,,,,0,,"PASS, 862 rules, no marker, 51 min on 4 threads beside the release run"
+drc-extra-eco-1.3b,9ccc24c,make drc-extra-eco on the GDS of the record build (same DEF as release-1.3b),,,,,0,,"PASS, 862 rules, no marker, 52 min on 4 threads beside the release run"

@@ -18,7 +18,7 @@ Revision 1.3) through the metal and via masks below Metal5 alone.
 
 The routed base revision of release 1.3, 2679 x 1675 um core, the outline of
 release 1.1, with its 69 spare clusters and 16 channel groups drawn in
-yellow (run rec-1.3).
+yellow (run rec-1.3b, commit 34cdf26).
 
 ## Releases
 
@@ -28,7 +28,8 @@ yellow (run rec-1.3).
 | 1.1 | 7bce838 | area recovery: 9.8% less cell area, 6.8% smaller die, same function; not signed off under the release bars (mutants open, runs/release_1_1.rst) | `git checkout 7bce838`, then `make -k signoff SIGNOFF_FLAGS=--release` |
 | 1.1.1 | 2f8b0a6 | revision 1.1 signed off: the same RTL and layouts, a top-level testbench that catches 26 of 30 drawn mutants, a check of the gated clocks' windows, the kit's extra DRC rules on both revisions (runs/release_1_1_1.rst) | `git checkout 2f8b0a6`, then `make -k signoff SIGNOFF_FLAGS=--release` |
 | 1.2 | b1fbea9 | power recovery: 36% less power in the workload (93.5 to 60.0 mW) by clock gates, same function, outline, pins, macros and grid (runs/release_1_2.rst) | `git checkout b1fbea9`, then `make -k signoff SIGNOFF_FLAGS=--release` |
-| 1.3 | 3cefffb | spare cells in the base, planned reset trees, and a metal revision of each stepping (FORMAT_COUNT write clears it, ID 0x55425202) on Metal1 to Metal4 and Via1 to Via3 only; not signed off under the release bars (the ECO metal revision's transitions and the SRAM lead check open, runs/release_1_3.rst) | `git checkout 3cefffb`, then `make -k signoff SIGNOFF_FLAGS=--release` |
+| 1.3, first build | 3cefffb | spare cells, planned reset trees and the metal revisions; not signed off (the ECO metal revision's transitions and the SRAM lead check failed, runs/release_1_3.rst) | `git checkout 3cefffb`, then `make -k signoff SIGNOFF_FLAGS=--release` |
+| 1.3 | 9ccc24c | spare cells in the base, planned reset trees, and a metal revision of each stepping (FORMAT_COUNT write clears it, ID 0x55425202) on Metal1 to Metal4 and Via1 to Via3 only; signed off: SIGNOFF PASS for all four revisions under the release bars (runs/release_1_3b.rst) | `git checkout 9ccc24c`, then `make -k signoff SIGNOFF_FLAGS=--release` |
 
 Release 1.3 places spare cells in the base and proves them with a metal
 revision of each stepping. 69 clusters on a grid of at most 215 um over the
@@ -41,46 +42,45 @@ buffer and delay cell. Both resets now reach their pins through planned trees
 (0.86 ns against 4.71 ns of repair buffers). The metal revision's change
 (specification Revision 1.3: a write to FORMAT_COUNT clears it, ID reads
 0x55425202) is a patch in `eco/` to a copy of the RTL, model and testbench;
-its layout maps a 75-cell delta onto free spares of the routed database and
-routes only the touched nets, on Metal2 to Metal4, with every other wire held,
-so that no cell moves and Metal5, Via4, TopVia1 and TopMetal1 stay as they
-are. Releases 1.0 to 1.2 stay buildable from their commits.
+its layout maps a 75-cell delta and 30 repeaters onto 107 free spares of the
+routed database and routes only the touched nets, on Metal2 to Metal4, with
+every other wire held, so that no cell moves and Metal5, Via4, TopVia1 and
+TopMetal1 stay as they are. The first build of the release (3cefffb) failed
+on two items, which the second build fixes in the flow and the metal script
+(below). Releases 1.0 to 1.2 stay buildable from their commits.
 
 ## Targets and results
 
-Every release 1.3 figure is from run release-1.3 on commit 3cefffb (sign-off
+Every release 1.3 figure is from run release-1.3b on commit 9ccc24c (sign-off
 runs `build/signoff/ubr`, `ubr_eco`, `ubr_metal` and `ubr_eco_metal`, their
 clock lists and own-check reports), which rebuilt the layouts of the recorded
-runs rec-1.3, eco-rec-1.3, metal-rec-1.3 and eco-metal-rec-1.3 to the same DEF
-checksums. The kit's extra DRC rules ran on GDS files written from the same
-DEFs (runs drc-extra-*-1.3). Release 1.2's figures are from run release-1.2 on
-commit b1fbea9. Release 1.2 stays the signed-off release: release 1.3's base,
-ECO and base metal revision pass sign-off under the release bars, but its ECO
-metal revision does not, and one own check fails in every revision (below).
+runs rec-1.3b, eco-rec-1.3b, metal-rec-1.3b and eco-metal-rec-1.3b (commit
+34cdf26) to the same DEF checksums. The kit's extra DRC rules ran on GDS files written from the same DEFs (runs drc-extra-*-1.3b). Release 1.2's figures
+are from run release-1.2 on commit b1fbea9.
 
 | target | specification | base 1.3 | ECO 1.3 | metal of base 1.3 | metal of ECO 1.3 | base 1.2 | ECO 1.2 |
 |---|---|---|---|---|---|---|---|
 | function | | release 1.2's | release 1.2's | Revision 1.3 | Revision 1.3 | | |
-| power (workload, typical corner) | at most 75 mW (1.2) | 61.08 mW | 61.10 mW | 61.10 mW | 61.13 mW | 60.0 mW | 60.0 mW |
-| cell area | at most 1,820,000 um2 (1.1) | 1,747,859 um2 | 1,750,156 um2 | the base's | the ECO's | 1,717,319 um2 | 1,719,982 um2 |
-| utilization | 56%, held to 55% to 57% | 56.39% | 56.47% | the base's | the ECO's | 55.41% | 55.49% |
+| power (workload, typical corner) | at most 75 mW (1.2) | 60.94 mW | 60.96 mW | 60.96 mW | 60.98 mW | 60.0 mW | 60.0 mW |
+| cell area | at most 1,820,000 um2 (1.1) | 1,748,058 um2 | 1,749,314 um2 | the base's | the ECO's | 1,717,319 um2 | 1,719,982 um2 |
+| utilization | 56%, held to 55% to 57% | 56.40% | 56.44% | the base's | the ECO's | 55.41% | 55.49% |
 | outline, pins, macros, grid | release 1.1's, frozen | checks pass | frozen | frozen | frozen | checks pass | frozen |
-| rx_clk setup, slow corner | 8.51 ns, 0.25 ns uncertainty, 5% OCV | +0.642 ns | +0.762 ns | +0.642 ns | +0.764 ns | +0.955 ns | +0.954 ns |
-| hold, every corner and mode | 40 ps (base), 60 ps (ECO) uncertainty | +0.054 ns | +0.056 ns | +0.054 ns | +0.056 ns | +0.038 ns | +0.064 ns |
-| max transition on core nets | 1.2 ns (base), 0.8 ns (ECO) | 1.042 ns | 0.740 ns | 1.042 ns | 0.853 ns, open (8 pins) | 1.083 ns | 0.754 ns |
-| rx_clk insertion delay, slow | at most 2.0 ns | 1.912 ns | same tree | same tree | same tree | 1.809 ns | same tree |
-| rx_clk registers from the mean, slow | at most 0.17 ns | 0.126 ns | same tree | same tree | same tree | 0.154 ns | same tree |
-| SRAM clock lead over their bank registers | 0 to 0.5 ns | -0.004 to +0.244 ns, 2 of 10 open | same tree | same tree | same tree | +0.125 to +0.219 ns | same tree |
-| static IR drop | 3% per rail | 0.154% | 0.154% | 0.154% | 0.154% | 0.042% | 0.042% |
+| rx_clk setup, slow corner | 8.51 ns, 0.25 ns uncertainty, 5% OCV | +0.852 ns | +0.830 ns | +0.848 ns | +0.830 ns | +0.955 ns | +0.954 ns |
+| hold, every corner and mode | 40 ps (base), 60 ps (ECO) uncertainty | +0.030 ns | +0.047 ns | +0.030 ns | +0.047 ns | +0.038 ns | +0.064 ns |
+| max transition on core nets | 1.2 ns (base), 0.8 ns (ECO) | 1.169 ns | 0.766 ns | 1.169 ns | 0.783 ns | 1.083 ns | 0.754 ns |
+| rx_clk insertion delay, slow | at most 2.0 ns | 1.910 ns | 1.911 ns | 1.912 ns | 1.912 ns | 1.809 ns | same tree |
+| rx_clk registers from the mean, slow | at most 0.17 ns | 0.125 ns | 0.124 ns | 0.124 ns | 0.123 ns | 0.154 ns | same tree |
+| SRAM clock lead over their bank registers | 0 to 0.5 ns | +0.128 to +0.246 ns | +0.128 to +0.245 ns | +0.132 to +0.248 ns | +0.133 to +0.247 ns | +0.125 to +0.219 ns | same tree |
+| static IR drop | 3% per rail | 0.063% | 0.063% | 0.063% | 0.063% | 0.042% | 0.042% |
 | update latency, symbol rate | at most 280 and 240 cycles | 279, 240 | same RTL | 279, 240 | same RTL | 279, 240 | same RTL |
 | DRC, LVS, antennas | no marker | pass | pass | pass | pass | pass | pass |
-| the kit's extra DRC rules | no marker | 862 rules, none | 862 rules, none | 862 rules, none | 862 rules, none | 862 rules, none | 862 rules, none |
-| spare cells | about 1% to 1.5% of the cells, about 25,000 um2 | 1,970 (1.7%), 27,581 um2 | the base's | 97 used | 97 used | none | none |
+| the kit's extra DRC rules | no marker | 862 rules, none | 862 rules, none | DRCX_METAL | DRCX_EM | 862 rules, none | 862 rules, none |
+| spare cells | about 1% to 1.5% of the cells, about 25,000 um2 | 1,970 (1.7%), 27,581 um2 | the base's | 107 used | 107 used | none | none |
 | register to nearest spare gate, buffer, delay cell | about 150 um | 131, 141, 145 um | the base's | | | | |
-| hold cells | under 10% of the cell area after the ECO | | 0.99% | | | | 0.90% |
-| cells moved | ECO at most 2%; metal revisions none | | 1 of 116,571 | 0 | 0 | | 0 of 114,378 |
+| hold cells | under 10% of the cell area after the ECO | | 0.86% | | | | 0.90% |
+| cells moved | ECO at most 2%; metal revisions none | | 0 of 116,573 | 0 | 0 | | 0 of 114,378 |
 | masks changed | metal revisions: none from Metal5 up | | | Metal1 to Metal4, Via1 to Via3 | the same | | |
-| mutants | 26 of 30 and 14 of 20 caught | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 | 26 of 30, 17 of 20 | 26 of 30, 16 of 20_METAL | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 |
+| mutants | 26 of 30 and 14 of 20 caught | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 |
 
 The requirements estimated about 32,000 cells before trial synthesis; the
 specification explains the difference (Ponokai-UBR specification, Size). No
@@ -99,22 +99,34 @@ Closed in release 1.3:
   chains; the scan shift check shifts through all eight chains of every
   revision. `make spare-distance` and the floorplan check hold the plan, each
   with its self-test.
-- The base and the ECO meet every release 1.2 target with the spares: 61.1 mW,
-  56.39% and 56.47% utilization, rx_clk insertion 1.912 ns with every register
-  within 0.126 ns of the mean, hold +54 and +56 ps. The ECO uses no spare and
-  moves none (`make eco-figures` fails on one that moves, its self-test shifts
-  one), and moved one resized buffer by a site (0.001%, at most 2%).
+- The base and the ECO meet every release 1.2 target with the spares: about
+  61.0 mW, 56.40% and 56.44% utilization, rx_clk insertion 1.910 ns with every
+  register within 0.125 ns of the mean, hold +30 and +47 ps. The ECO uses no
+  spare and moves none (`make eco-figures` fails on one that moves, its
+  self-test shifts one), and moves none of the base's cells.
+- SRAM clock leads. Every SRAM clock pin leads its bank registers by +0.128 to
+  +0.248 ns in all four revisions (make clock-lead-check). In the first build
+  the second bank of node-table pairs 0 and 1 found its read registers' upper
+  net full and joined one level up behind its own buffer, clocked with its
+  registers (-0.004 and -0.002 ns); such a pin now joins one level up without
+  a buffer, one buffer ahead of its registers (physical notes, Clock tree).
 - Both resets reach their pins through planned trees: the furthest rx_clk
   reset pin is 0.86 ns behind the test-mode multiplexer against 4.71 ns of
   repair buffers in release 1.2 (physical notes, Reset distribution).
 - The metal revisions. One script (`make metal`, `make eco-metal`) maps the
-  75-cell delta of Revision 1.3 and 22 buffers onto free spares of each
+  75-cell delta of Revision 1.3 and 30 repeaters onto free spares of each
   stepping's routed database and routes only the touched nets, on Metal2 to
   Metal4, with every other wire held. No cell is added, removed, resized or
   moved; Metal5, Via4, TopVia1 and TopMetal1 are unchanged (frozen in sign-off);
   the masks that change are Metal1 (the Via1 pads), Via1, Metal2, Via2, Metal3,
-  Via3 and Metal4 (`make metal-masks`). Equivalence with the resynthesized
-  patched RTL and the rtl check against the patched RTL pass in both.
+  Via3 and Metal4 (`make metal-masks`, 322 nets). Equivalence with the
+  resynthesized patched RTL and the rtl check against the patched RTL pass in
+  both. The ECO's metal revision now meets the ECO's 0.8 ns transition limit
+  (0.783 ns): in the first build a drive-1 command register reached 0.853 ns
+  because drive-2 registers around it had taken the spare buffers in reach;
+  nets now take repeaters in order of span over drive, two spare inverters of
+  a group stand in where no buffer is in reach, and the reach is 200 um
+  (physical notes, Metal revision).
 - The patched testbench adds the runs `format_clear` and `format_reset`, which
   cover review findings 22 (read right after the write, each reset alone in
   each cycle of the write); `make metal-bench-selftest` sees them fail on ten
@@ -122,37 +134,25 @@ Closed in release 1.3:
 
 Open, and listed rather than hidden:
 
-- The metal revision of the ECO leaves 8 pins over the ECO's 0.8 ns
-  transition limit at the slow corner, 6 of them on `u_ahb.u_h.cmd_addr[7]`
-  at 0.853 ns, a base net that the patch taps for the FORMAT_COUNT clear. Three
-  attempts left it (drive-2 spares and two buffers a cluster; spare buffers
-  first to base nets that gain far loads; a buffer allowed at two thirds of
-  the branch): the hclk command registers have four spare buffers within
-  200 um for six such nets. It stands in `signoff/pending`, so
-  `ubr_eco_metal` is not signed off under the release bars (SIGNOFF FAIL,
-  30 passed, electrical failed). A second net, the old next-state net of a
-  FORMAT_COUNT bit from `_122670_` to its spare inverter, reads 0.810 ns (2
-  pins).
-- The SRAM clock pins of `u_ntab.u_pair_0.u_bank_1` and
-  `u_ntab.u_pair_1.u_bank_1` lead their bank registers by -0.004 and -0.002 ns
-  at the slow corner, against the physical notes' 0 to 0.5 ns (make
-  clock-lead-check in release-1.3, every revision, since all share the tree).
-  The drive-2 spare plan moved the tree after the last lead check, which had
-  read +0.067 to +0.231 ns; hold at those SRAMs' inputs and their read paths
-  pass sign-off. Because the check failed, the release run skipped the views
-  after it, and they were made by `make views` in the release's clone
-  afterwards. It stands in `signoff/pending`.
 - The spares come to 1.7% of the cells against the plan's 1% to 1.5%, because
   of the drive-2 gates, the second buffer and the tie cells that the fan-out
   limit of 8 asks for; their area (27,581 um2) is the plan's.
-- 49 spares lie under wires of nets that reach Metal5 and are left out of any
+- 66 spares lie under wires of nets that reach Metal5 and are left out of any
   metal change, since reaching them would move such a net.
-- The rx_clk insertion of 1.912 ns leaves 88 ps to the 2.0 ns target.
+- 37 nets of the patch that span more than 200 um found no free spare buffer
+  or inverter pair within reach of their driver and are driven unbuffered;
+  all of them meet the transition limits (worst 0.783 ns in the ECO's metal
+  revision against 0.8 ns), but the margin there is 17 ps.
+- The base's worst transition is 1.169 ns against 1.2 ns, and its hold at the
+  fast corner +30 ps beyond the 40 ps uncertainty; both pass with less margin
+  than in release 1.2.
+- The rx_clk insertion of 1.910 ns leaves 90 ps to the 2.0 ns target.
 - Release 1.2's open items stand: no power figure at the clock-tree stage
-  (the power check refuses an unrouted layout), survivor 34 uncaught with the
-  figure over all modules at its bar (26 of 30), the gate window check's
-  `scan_en` rule unexercised, and the SDC views' bracketed register names read
-  only by OpenSTA.
+  (the power check still refuses an unrouted layout: "extraction found no
+  routed net", retried with sign-off 1.6d in run power-cts-1.3b), survivor 34
+  uncaught with the figure over all modules at its bar (26 of 30), the gate
+  window check's `scan_en` rule unexercised, and the SDC views' bracketed
+  register names read only by OpenSTA.
 
 ## Building and testing
 
@@ -212,7 +212,7 @@ the steps they run, are listed in `tools/README.rst`.
 | `flow/` | flow settings and hooks: outline, macros, pins, grid, scan, spares, reset trees, clock tree, the ECO round, the metal patch and route |
 | `mk/`, `Makefile` | build targets |
 | `scripts/`, `tests/` | own checks and their testbenches, the gate window monitor, the views' scripts, the area and power breakdowns, the metal patch's helpers; `tests/cases/` wrong variants of the patched RTL |
-| `signoff/` | sign-off configurations of the four revisions, locked and ECO limits, pending list |
+| `signoff/` | sign-off configurations of the four revisions, locked and ECO limits |
 | `doc/` | specification, interface, physical design, integration notes, design review |
 | `runs/` | run table and records |
 | `tools/` | the tool layer |
