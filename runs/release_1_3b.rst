@@ -102,7 +102,11 @@ changed tree step gave a different repair; every figure is within its target.
 The kit's extra DRC rules
 -------------------------
 
-DRC_EXTRA_PARAGRAPH
+``make drc-extra-base``, ``drc-extra-eco``, ``drc-extra-metal`` and ``drc-extra-eco-metal``
+ran sign-off's drc check with the kit's extra rule sets on the four GDS files of the record
+build, whose DEFs equal the release's: PASS, 862 rules, no marker, in each (47 to 52 minutes
+on four threads; the base's and the ECO's one after the other beside the release run, the
+metal revisions' side by side after it).
 
 Open
 ----

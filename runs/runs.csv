@@ -96,3 +96,6 @@ eco-metal-rec-1.3b,34cdf26,figure checks of the ECO's metal revision with --reco
 release-1.3b,9ccc24c,make -k signoff --release from an empty clone beside the lock: four revisions,+0.852 / +0.830 / +0.848 / +0.830,0,+0.030 / +0.047 / +0.030 / +0.047 (fast),,0,1748058 / 1749314 / 1748058 / 1749314,"exit 0 after 9,326 s; SIGNOFF PASS ubr (31 passed) ubr_eco (32) ubr_metal (31) ubr_eco_metal (31); every clock list, own check and view passed; DEFs equal to the records (49409e49 d9f1e2fc ce6f60f2 081f9897)"
 drc-extra-base-1.3b,9ccc24c,make drc-extra-base on the GDS of the record build (same DEF as release-1.3b),,,,,0,,"PASS, 862 rules, no marker, 51 min on 4 threads beside the release run"
 drc-extra-eco-1.3b,9ccc24c,make drc-extra-eco on the GDS of the record build (same DEF as release-1.3b),,,,,0,,"PASS, 862 rules, no marker, 52 min on 4 threads beside the release run"
+drc-extra-metal-1.3b,9ccc24c,make drc-extra-metal on the GDS of the record build (same DEF as release-1.3b),,,,,0,,"PASS, 862 rules, no marker, 48 min on 4 threads"
+ci-1.3b,1ec0323,.ci/run on a clean clone (make ci),,,,,,,"passed in 716 s"
+drc-extra-eco-metal-1.3b,9ccc24c,make drc-extra-eco-metal on the GDS of the record build (same DEF as release-1.3b),,,,,0,,"PASS, 862 rules, no marker, 47 min on 4 threads"

@@ -74,7 +74,7 @@ are from run release-1.2 on commit b1fbea9.
 | static IR drop | 3% per rail | 0.063% | 0.063% | 0.063% | 0.063% | 0.042% | 0.042% |
 | update latency, symbol rate | at most 280 and 240 cycles | 279, 240 | same RTL | 279, 240 | same RTL | 279, 240 | same RTL |
 | DRC, LVS, antennas | no marker | pass | pass | pass | pass | pass | pass |
-| the kit's extra DRC rules | no marker | 862 rules, none | 862 rules, none | DRCX_METAL | DRCX_EM | 862 rules, none | 862 rules, none |
+| the kit's extra DRC rules | no marker | 862 rules, none | 862 rules, none | 862 rules, none | 862 rules, none | 862 rules, none | 862 rules, none |
 | spare cells | about 1% to 1.5% of the cells, about 25,000 um2 | 1,970 (1.7%), 27,581 um2 | the base's | 107 used | 107 used | none | none |
 | register to nearest spare gate, buffer, delay cell | about 150 um | 131, 141, 145 um | the base's | | | | |
 | hold cells | under 10% of the cell area after the ECO | | 0.86% | | | | 0.90% |
