@@ -214,7 +214,8 @@ again in the same way before the units were integrated.
      - ``nodes``
    * - STATUS.LOST is missed when both resets are released together
      - minor
-     - LOST is set while RXRST is 1, and RXRST's synchronizer resets to 1
+     - LOST is set while RXRST is 1, and once more by a lost-table event
+       that the rx_clk reset leaves pending (see Release 1.3.1 below)
      - ``reset_rx``: both resets together
    * - Wording (irq, gate timing, output scale), and a subcarrier with m = 0
        getting loading 10 when sigma2 is 0

@@ -90,28 +90,34 @@ only. A reset is asserted at once and released through the block's own
 two-flop synchronizer, so the chip can release it at any time with respect to
 the clock and needs no synchronizer of its own.
 
-============  ======  ======================  ======================================
-reset         domain  minimum low             reset ends
-============  ======  ======================  ======================================
-``rx_rst_n``  rx_clk  4 hclk periods (80 ns)  two rx_clk cycles after the port rises
-``hresetn``   hclk    4 hclk periods (80 ns)  two hclk cycles after the port rises
-============  ======  ======================  ======================================
+============  ======  ======================  ======================================  ===========================================
+reset         domain  minimum low             reset ends                              first beat or transfer taken
+============  ======  ======================  ======================================  ===========================================
+``rx_rst_n``  rx_clk  4 hclk periods (80 ns)  two rx_clk cycles after the port rises  at the fourth rising edge of rx_clk after
+                                                                                      the port rises, the second in test mode
+``hresetn``   hclk    4 hclk periods (80 ns)  two hclk cycles after the port rises    at the third rising edge of hclk after the
+                                                                                      port rises
+============  ======  ======================  ======================================  ===========================================
 
 Until its reset ends, a domain accepts nothing. ``s_axis_tready`` stays low,
 and the AHB interconnect must not start a transfer to the block before the
-third rising edge of hclk after ``hresetn`` rises. A transfer from that edge
-on is served normally.
+edge in the table. A transfer from that edge on is served normally.
 
 Either domain can be reset without the other. After ``hresetn`` alone the
-stream carries on with the settings it has. After ``rx_rst_n`` alone the
-hclk registers keep their values, but the node table, which has no reset, is
-lost. The hclk side then sets ``STATUS.LOST`` (and ``irq`` if it is enabled),
-and software has to write the current loadings of every node that will send
-again before its next burst, and write CTRL.APPLY again if its settings differ
-from the reset values, as the interface notes say (Ponokai-UBR interface,
-Requests that meet). The same holds after power-up, because the synchronizer
-that reports the rx reset state resets to 1 and ``STATUS.LOST`` is set then
-as well.
+stream carries on with the settings that the rx_clk side applied, but the
+shadow ALPHA and THRESH on the hclk side are back at their reset values, so
+software writes its set and CTRL.APPLY again. ``STATUS.RXRST`` reads 0 and
+``STATUS.LOST`` stays clear, because the synchronizer that carries the rx
+reset state into hclk has no reset and keeps sampling through an hclk reset.
+
+After ``rx_rst_n`` alone the hclk registers keep their values, but the node
+table, which has no reset, is lost. The hclk side sets ``STATUS.LOST`` (and
+``irq`` if it is enabled) while the rx_clk domain is in reset, and once more
+when that domain leaves its reset, because the reset leaves a lost-table
+event pending on the rx side. ``STATUS.LOST`` is therefore set after every
+``rx_rst_n`` and after power-up, whatever ``hresetn`` did meanwhile, and
+software then restores the node table before the nodes' next bursts (see
+Software).
 
 Port timing
 -----------
@@ -152,11 +158,12 @@ Beyond AXI4-Stream, the block needs two things of the FFT front end.
   that probe B is derotated with. The front end's symbol period leaves idle
   time after each symbol's 240 beats, so this stall only delays probe B
   within that time.
-- It must apply ``toff_data`` from its next burst, not the current one, and
-  move its window by the offset rounded to whole samples. The offset is in
-  units of 1/128 sample, and a positive value means that the window started
-  late and must move earlier. ``toff_valid`` is high for a single cycle and
-  has no handshake, so the front end must take the word in that cycle.
+- It must apply ``toff_data`` from the next burst of the node whose probe A
+  it measured, not the current one, and move its window by the offset
+  rounded to whole samples. The offset is in units of 1/128 sample, and a
+  positive value means that the window started late and must move earlier.
+  ``toff_valid`` is high for a single cycle and has no handshake, so the
+  front end must take the word in that cycle.
 
 ``s_axis_tready`` is also low from the last beat of probe B until the update
 has written its last coefficient, and while the output buffer is full because
@@ -423,5 +430,15 @@ Software
 A change of a node's bit loading follows the protocol in the interface notes
 (Ponokai-UBR interface, Requests that meet). Software sets the node's HOLD
 bit, reads the proposed loadings through the node-table window, tells the
-modem, sets the node's COMMIT bit and clears HOLD again. The next burst of
-the node is then equalized with the committed loading on every subcarrier.
+modem, sets the node's COMMIT bit and clears HOLD again. A HOLD or COMMIT
+write that gets ERROR, because the source paused inside probe B and kept the
+node's update running past the write's wait limit, has changed nothing and
+is issued again. The first burst of the node whose probe B starts after the
+COMMIT write has completed is equalized with the committed loading on every
+subcarrier, and the modem must switch from that burst on.
+
+After ``STATUS.LOST``, software writes the current loadings of every node
+that will send again as whole window halves. The G fields (bits 23:0) may
+take any value then, because ``VALID`` is clear for every node after an
+rx_clk reset. Software then clears ``STATUS.LOST`` and writes CTRL.APPLY
+again if its set differs from the reset values.

@@ -81,8 +81,8 @@ symbol the burst is aborted:
   erroneous one, up to and including the first with ``s_axis_tlast``. There
   is no such rest when the erroneous beat itself carried ``s_axis_tlast`` or
   was beat 239. It then drops whole symbols (each up to ``s_axis_tlast``)
-  until a symbol starts whose first beat is probe A. Dropped beats are
-  accepted at full rate.
+  until a symbol starts whose first beat is probe A. Dropped symbols are
+  neither checked nor counted, and their beats are accepted at full rate.
 - ``STATUS.FORMAT`` is set and ``FORMAT_COUNT`` increments.
 
 A probe A symbol at any symbol start begins a new burst. If the old burst was
@@ -419,10 +419,10 @@ CORDIC) move with those units' timing, as does the path if ``ps_valid`` comes as
 
 No step of the budget depends on the traffic. Window accesses take only the
 bank cycles that the probe-B reads and the pass leave free, and every write
-that meets the pass waits for it (Node table above, and Ponokai-UBR
-interface, Requests that meet). The figure is still taken as a worst case,
-over bursts with each of the following conditions, and the workload run fails
-when one of them was never met:
+that meets the pass waits for it or ends with ERROR (Node table above, and
+Ponokai-UBR interface, Requests that meet). The figure is still taken as a
+worst case, over bursts with each of the following conditions, and the
+workload run fails when one of them was never met:
 
 - back-to-back bursts, with probe A offered in the cycle after the previous
   burst's last payload beat,
@@ -471,32 +471,44 @@ comes straight from the port.
 - ``rx_rst_n`` alone: the rx_clk domain stops at once, every burst in
   progress is dropped, ``s_axis_tready`` and ``m_axis_tvalid`` are low, and
   the node table is lost. The hclk side sees the reset within two hclk
-  cycles: a command in flight ends with an ERROR response, and every access
-  that needs the rx_clk side (node-table window, rx-side registers, COMMIT,
-  HOLD, INVALIDATE, APPLY) gets ERROR at once while it lasts. Registers on the
-  hclk side keep their values. ``STATUS.LOST`` is set.
-- ``hresetn`` alone: the hclk side returns to its reset values and
-  ``irq`` is low. The rx_clk side carries on undisturbed with the settings it
-  has. A command in flight may or may not be performed: the rx side drops a
-  command that it has not yet executed when it sees the request fall, and
-  after the reset the hclk side starts a new command only once it sees the
-  old acknowledge low (the access waits). An event that the rx side offered
-  and the hclk side had not yet acknowledged is reported after the reset; one
-  acknowledged before the reset is lost with STATUS.
+  cycles. A command in flight then ends with an ERROR response, and every
+  access that needs the rx_clk side (node-table window, rx-side registers,
+  COMMIT, HOLD, VALID, APPLY) gets ERROR at once while the reset lasts.
+  Registers on the hclk side keep their values. An event (BURST, FORMAT)
+  that the hclk side has not yet taken when ``rx_rst_n`` falls may be lost.
+- ``hresetn`` alone: the hclk side returns to its reset values and ``irq``
+  is low. The shadow ALPHA and THRESH are then back at their reset values,
+  while the rx_clk side carries on undisturbed with the set it applied, so
+  software writes its set and CTRL.APPLY again. The synchronizer that
+  carries the rx_clk domain's reset state into hclk has no reset and keeps
+  sampling through the hclk reset, so the hclk side leaves its reset with
+  the rx_clk domain's true state. ``STATUS.RXRST`` then reads 0,
+  ``STATUS.LOST`` is not set, and an rx access in the first cycle after the
+  reset ends is served normally. A command in flight may or may not be
+  performed. The rx side drops a command that it has not yet executed when
+  it sees the request fall, and after the reset the hclk side starts a new
+  command only once it sees the old acknowledge low (the access waits). An
+  event that the rx side offered and the hclk side had not yet acknowledged
+  is reported after the reset, and one acknowledged before the reset is lost
+  with STATUS.
 - Minimum lengths: ``rx_rst_n`` 4 hclk periods (80 ns), ``hresetn`` 4 hclk
   periods (80 ns). Each reset ends two cycles of its own clock after its
   port is released (the synchronizer), and until then its port accepts
-  nothing: ``s_axis_tready`` is low, and the interconnect must not start an
-  AHB transfer to the block before the third rising edge of hclk after
-  ``hresetn`` rises. An access in that first cycle after the reset ends is
-  served normally.
-- ``STATUS.LOST`` is set in every hclk cycle in which ``STATUS.RXRST`` is 1.
-  The synchronizer that gives ``RXRST`` resets to 1, so a power-up with both
-  resets released together also reports the lost table.
-- In test mode that synchronizer is held at reset, because the rx_clk reset
-  then comes straight from its port and must not reach the hclk side across
-  the clocks. ``STATUS.RXRST`` reads 1 and every rx access gets ERROR while
-  ``test_mode`` is 1.
+  nothing. ``s_axis_tready`` rises a cycle later, so the first beat is taken
+  at the fourth rising edge of rx_clk after ``rx_rst_n`` rises, or at the
+  second in test mode. The interconnect must not start an AHB transfer to
+  the block before the third rising edge of hclk after ``hresetn`` rises. An
+  access in that first cycle after the reset ends is served normally.
+- ``STATUS.LOST`` is set in every hclk cycle in which ``STATUS.RXRST`` is 1,
+  and once more when the rx_clk domain leaves its reset. The rx side's reset
+  leaves a lost-table event pending, which the event channel carries to the
+  hclk side once the rx_clk domain runs. ``STATUS.LOST`` is therefore set
+  after every ``rx_rst_n`` and after a power-up with both resets released
+  together, whatever the hclk reset did meanwhile.
+- In test mode that synchronizer is held at "in reset", because the rx_clk
+  reset then comes straight from its port and must not reach the hclk side
+  across the clocks. ``STATUS.RXRST`` reads 1 and every rx access gets ERROR
+  while ``test_mode`` is 1.
 
 Mode ``func`` has ``test_mode = 0`` and ``scan_en = 0``. Mode ``shift`` has
 ``test_mode = 1`` and ``scan_en = 1``, with both clocks at 50 ns from the
@@ -926,7 +938,7 @@ Sequencer, u_ctl:
   probe A where the last symbol was never marked.
 - Both enables are high while the rx_clk reset is asserted, so that the gated
   flops take their reset values at a clock edge.
-- ``ev_burst`` pulses with ``upd_done``. ``burst_count`` counts updates,
+- ``ev_burst`` pulses in the cycle after ``upd_done``. ``burst_count`` counts updates,
   ``last_node`` is the node of the last update, ``format_count`` counts
   ``ev_format`` and saturates.
 - An abort during probe A or probe B cancels any wait for ``phi_valid`` and
@@ -1055,9 +1067,13 @@ Egress, u_egress:
 AHB, u_ahb:
 
 - The hclk side, the command channel (four-phase ``req``/``ack`` with held
-  command and response), the event channel (``ev_burst``, ``ev_format``) and
+  command and response), the event channel (``ev_burst``, ``ev_format`` and
+  the lost table, which the rx_clk reset leaves pending) and
   the rx-side registers: ``alpha`` and ``thresh`` in use (taken from the
   applied set at ``take_set``), ``node_hold``, ``node_commit`` (cleared by
   ``commit_taken`` for ``upd_node``), ``node_valid`` (set by ``valid_set`` for
-  ``upd_node``). Window accesses go to u_ntab through ``win_*``, writes to
-  the node under update waiting for ``upd_busy`` to fall.
+  ``upd_node``). Window accesses go to u_ntab through ``win_*``. A write to
+  the node under update (a window write, or a COMMIT, HOLD or VALID write
+  with its bit) waits for ``upd_busy`` to fall, for at most 640 cycles from
+  the cycle in which the command is seen. A command still waiting after
+  that is acknowledged with an error response and not executed.
