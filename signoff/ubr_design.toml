@@ -31,8 +31,8 @@ reason = "command words held on hclk from the request's rise until its acknowled
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.u_rx.ev_data", "u_ahb.u_rx.rsp_rdata"]
-reason = "event bits and read responses held on rx_clk under the event request and the command acknowledge; the hclk side takes them only with the synchronized level"
+from = ["u_ahb.u_rx.ev_data", "u_ahb.u_rx.rsp_rdata", "u_ahb.u_rx.rsp_error"]
+reason = "event bits, read responses and the response error held on rx_clk under the event request and the command acknowledge; the hclk side takes them only with the synchronized level"
 
 # RETIMED
 # The rtl check of the first sign-off run named 286 registers whose next state differs from
@@ -53,6 +53,12 @@ reason = "AHB-Lite burst type and protection carry nothing that this slave needs
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
 reason = "every register is a 32-bit word, so the byte address bits are not decoded, and sequential and non-sequential transfers are served alike"
+
+# EXTRA BENCHES
+[[extra_bench]]
+top = "ubr_wait_tb"
+files = ["model/ubr_model_pkg.sv", "tb/ubr_tb_pkg.sv", "tests/ubr_wait_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
 
 # DECKS
 # Over 10,000 cells the kit's extra rules take over an hour on one core for this die; the

@@ -103,6 +103,7 @@ module ubr_ahb_tb;
     .rx_in_reset_h (rx_in_reset_h),
     .rx_clk        (rx_clk),
     .rx_rst_n      (rx_rst_q_n),
+    .scan_en       (1'b0),
     .take_set      (take_set),
     .alpha         (alpha),
     .thresh        (thresh),
@@ -882,6 +883,41 @@ module ubr_ahb_tb;
     write_ok(A_STATUS, 32'h7);
   endtask
 
+  // A pass that outlasts the wait limit of 640 rx_clk cycles: a window write to its node and
+  // a HOLD write with its bit each end with ERROR, within the 281 wait states of the rated
+  // clocks, and change nothing. The same writes go through once the pass has ended.
+  task automatic test_wait_limit();
+    result_t r;
+
+    write_ok(window_address(5, 9, 1), 32'h1234_5678);
+    write_ok(A_HOLD, 32'h0001);
+    model_hold = 16'h0001;
+    fork
+      run_update(5, 1600);
+      begin
+        rx_cycles(4);
+        ahb_do(1'b1, window_address(5, 9, 1), 32'h9ABC_DEF0, 3'd2, r);
+        check(r.resp == 1'b1 && r.shape_ok && upd_busy && r.waits >= 272 && r.waits <= 281,
+              $sformatf("window write past the wait limit: resp %b, %0d wait states", r.resp, r.waits));
+        ahb_do(1'b1, A_HOLD, 32'h0021, 3'd2, r);
+        check(r.resp == 1'b1 && r.shape_ok && upd_busy && r.waits >= 272 && r.waits <= 281,
+              $sformatf("HOLD write past the wait limit: resp %b, %0d wait states", r.resp, r.waits));
+      end
+    join
+    model_valid |= 16'h0020;
+    check(window_memory[{4'd5, 8'd9, 1'b1}] == 32'h1234_5678, "window write that got ERROR changed the word");
+    read_check(A_HOLD, 32'(model_hold));
+    read_check(A_VALID, 32'(model_valid));
+
+    write_ok(window_address(5, 9, 1), 32'h9ABC_DEF0);
+    read_check(window_address(5, 9, 1), 32'h9ABC_DEF0);
+    write_ok(A_HOLD, 32'h0021);
+    read_check(A_HOLD, 32'h0021);
+    write_ok(A_HOLD, 32'h0);
+    model_hold = 16'h0;
+    write_ok(A_STATUS, 32'h7);
+  endtask
+
   task automatic test_events();
     logic [31:0] data;
 
@@ -1093,6 +1129,10 @@ module ubr_ahb_tb;
       n_rx_reset_error++;
     end
     wait_rx_reset_state(1'b0);
+
+    // The rx side sets LOST once more by an event as its reset ends, so that event must be in
+    // before the clear.
+    repeat (10) @(negedge hclk);
     model_rx_reset();
     read_check(A_STATUS, 32'h4);
     write_ok(A_STATUS, 32'h4);
@@ -1143,7 +1183,10 @@ module ubr_ahb_tb;
     while (!h_rst_q_n) begin
       @(negedge hclk);
     end
-    @(negedge hclk);
+
+    // The rx state is kept through the hclk reset, so an rx access right after it is served.
+    read_ok(addr, data);
+    check(data == 32'h11 || data == 32'h22, $sformatf("write cut by hclk reset left %h", data));
     model_h_reset();
     read_check(A_ALPHA, 32'(ALPHA_RESET));
     read_check(A_IRQ_ENABLE, 32'h0);
@@ -1151,8 +1194,6 @@ module ubr_ahb_tb;
     check(irq == 1'b0, "irq high after hclk reset");
     window_latency = 5;
     check(alpha == alpha_before, "hclk reset changed the rx side");
-    read_ok(addr, data);
-    check(data == 32'h11 || data == 32'h22, $sformatf("write cut by hclk reset left %h", data));
     if (data == 32'h22) begin
       n_h_reset_done++;
     end else begin
@@ -1182,6 +1223,30 @@ module ubr_ahb_tb;
     read_check(A_STATUS, 32'h0);
   endtask
 
+  // An rx reset that starts and ends within an hclk reset: the hclk side never sees RXRST, and
+  // the event sent as the rx reset ends sets LOST.
+  task automatic test_lost_in_h_reset();
+    write_ok(A_STATUS, 32'h7);
+    hresetn = 1'b0;
+    #(30.0);
+    rx_rst_n = 1'b0;
+    wait_rx_reset_state(1'b1);
+    rx_rst_n = 1'b1;
+    wait_rx_reset_state(1'b0);
+    check(!h_rst_q_n, "hclk reset ended before the rx reset");
+    hresetn = 1'b1;
+    while (!h_rst_q_n) begin
+      @(negedge hclk);
+    end
+    repeat (10) @(negedge hclk);
+    model_h_reset();
+    model_rx_reset();
+    read_check(A_STATUS, 32'h4);
+    write_ok(A_STATUS, 32'h4);
+    read_check(A_STATUS, 32'h0);
+    sync_shadow_window();
+  endtask
+
   // MAIN
   real rx_periods [8] = '{8.51, 3.1, 5.3, 11.9, 19.7, 20.0, 27.3, 47.0};
 
@@ -1194,7 +1259,11 @@ module ubr_ahb_tb;
     while (!h_rst_q_n || !rx_rst_q_n || rx_in_reset_h) begin
       @(negedge hclk);
     end
-    @(negedge hclk);
+
+    // Both resets released together report the lost node table once.
+    repeat (10) @(negedge hclk);
+    read_check(A_STATUS, 32'h4);
+    write_ok(A_STATUS, 32'h4);
 
     test_reset_values();
     test_local_registers();
@@ -1203,6 +1272,7 @@ module ubr_ahb_tb;
     test_apply();
     test_window();
     test_update_waits();
+    test_wait_limit();
     test_events();
     sync_shadow_window();
     clear_event_counts();
@@ -1230,6 +1300,7 @@ module ubr_ahb_tb;
       test_h_reset(phase);
     end
     test_event_in_h_reset();
+    test_lost_in_h_reset();
     test_random_traffic(100);
 
     $display("rx reset: %0d ended OKAY, %0d ERROR; hclk reset: %0d writes done, %0d not",

@@ -63,20 +63,23 @@ module ubr_rst_tb;
 
   initial begin
     // POWER-UP, BOTH IN RESET BEFORE ANY CLOCK EDGE
+    // The rx state synchronizer has no reset, so it shows the rx reset two hclk edges later,
+    // while hresetn is still low.
     #1;
     rx_rst_n = 1'b0;
     hresetn = 1'b0;
     #2;
     expect_level("rx_rst_q_n", rx_rst_q_n, 1'b0);
     expect_level("h_rst_q_n", h_rst_q_n, 1'b0);
-    expect_level("rx_in_reset_h", rx_in_reset_h, 1'b0);
-    repeat (3) @(posedge hclk);
+    repeat (2) @(posedge hclk);
+    #1 expect_level("rx_in_reset_h", rx_in_reset_h, 1'b1);
+    @(posedge hclk);
 
-    // HCLK RELEASE, THEN THE RX STATE APPEARS
+    // HCLK RELEASE, THE RX STATE STAYS IN RESET
     #7 hresetn = 1'b1;
     #1 expect_level("h_rst_q_n", h_rst_q_n, 1'b0);
     expect_h_release(2);
-    expect_rx_state_on_h(1'b1, 2);
+    expect_level("rx_in_reset_h", rx_in_reset_h, 1'b1);
 
     // RX RELEASE, TWO RX EDGES, THEN TWO HCLK EDGES FOR THE STATE
     @(negedge rx_clk);
@@ -97,7 +100,7 @@ module ubr_rst_tb;
     expect_rx_release(2);
     expect_rx_state_on_h(1'b0, 2);
 
-    // HCLK RESET ALONE: RX SIDE UNDISTURBED
+    // HCLK RESET ALONE: RX SIDE UNDISTURBED, AND ITS STATE STAYS "RUNNING" THROUGHOUT
     @(posedge hclk);
     #9 hresetn = 1'b0;
     #1 expect_level("h_rst_q_n", h_rst_q_n, 1'b0);
@@ -105,17 +108,40 @@ module ubr_rst_tb;
     repeat (5) begin
       @(posedge rx_clk);
       #1 expect_level("rx_rst_q_n", rx_rst_q_n, 1'b1);
+      expect_level("rx_in_reset_h", rx_in_reset_h, 1'b0);
     end
     @(negedge hclk);
     hresetn = 1'b1;
-    expect_h_release(2);
-    repeat (3) begin
+    for (int edge_count = 1; edge_count <= 5; edge_count++) begin
       @(posedge hclk);
-      #1 expect_level("rx_in_reset_h", rx_in_reset_h, 1'b0);
+      #1 expect_level("h_rst_q_n", h_rst_q_n, edge_count >= 2);
+      expect_level("rx_in_reset_h", rx_in_reset_h, 1'b0);
     end
 
-    // TEST MODE: BOTH RESETS FOLLOW THEIR PORTS
+    // RX RESET WITHIN AN HCLK RESET: THE STATE FOLLOWS BOTH EDGES, AND THE HCLK SIDE LEAVES
+    // ITS RESET WITH THE RX SIDE RUNNING
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (2) @(posedge hclk);
+    #3 rx_rst_n = 1'b0;
+    expect_rx_state_on_h(1'b1, 2);
+    repeat (3) @(posedge hclk);
+    #2 rx_rst_n = 1'b1;
+    expect_rx_release(2);
+    expect_rx_state_on_h(1'b0, 2);
+    expect_level("h_rst_q_n", h_rst_q_n, 1'b0);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+      @(posedge hclk);
+      #1 expect_level("h_rst_q_n", h_rst_q_n, edge_count >= 2);
+      expect_level("rx_in_reset_h", rx_in_reset_h, 1'b0);
+    end
+
+    // TEST MODE: BOTH RESETS FOLLOW THEIR PORTS, THE RX STATE READS "IN RESET"
+    @(negedge hclk);
     test_mode = 1'b1;
+    expect_rx_state_on_h(1'b1, 2);
     for (int n = 0; n < 40; n++) begin
       #($urandom_range(1, 50));
       rx_rst_n = 1'($urandom_range(0, 1));
@@ -123,7 +149,16 @@ module ubr_rst_tb;
       #1;
       expect_level("rx_rst_q_n", rx_rst_q_n, rx_rst_n);
       expect_level("h_rst_q_n", h_rst_q_n, hresetn);
+      expect_level("rx_in_reset_h", rx_in_reset_h, 1'b1);
     end
+
+    // BACK TO FUNCTIONAL MODE WITH BOTH SYNCHRONIZERS RELEASED
+    rx_rst_n = 1'b1;
+    hresetn = 1'b1;
+    repeat (3) @(posedge rx_clk);
+    @(negedge hclk);
+    test_mode = 1'b0;
+    expect_rx_state_on_h(1'b0, 2);
 
     if (errors == 0) begin
       $display("UNIT PASS");
