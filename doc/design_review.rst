@@ -688,3 +688,80 @@ flow or the script and judged again on all four revisions:
   in reach. Nets now take repeaters in order of span over drive, two spare
   inverters of a group stand in where no buffer is in reach, and the reach
   falls from 250 to 200 um (runs r13g-metal-a and r13g-metal-b).
+
+Release 1.3.1: the register side's resets and waits
+---------------------------------------------------
+
+Two defects of release 1.3 were found in the register side after its
+release, each with a failing case, and both were mended in the RTL of every
+revision. The revised sections (the reset state seen from hclk, and the wait
+of writes that meet a pass) then went to a reviewer who had only the
+requirements and those sections, and who worked every reset alone and
+together at each phase of an access and an event, and the wait bound
+cycle by cycle. That review found no fault in the design and three in the
+documents, all mended in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - ``hresetn`` alone: the synchronizer that gives ``STATUS.RXRST`` restarts
+       at "in reset", so rx accesses in the first two cycles get ERROR and
+       ``STATUS.LOST`` is set with the node table intact. Software that
+       restores the table against G = 0 while ``VALID`` is set then decides
+       149 to 215 of the next burst's 480 subcarriers wrongly
+     - serious
+     - the synchronizer has no reset and keeps sampling through an hclk
+       reset; the rx reset leaves a lost-table event pending in the event
+       channel, which sets ``STATUS.LOST`` once the rx_clk domain runs
+     - ``reset_h`` (a HOLD read and a window write in the first cycle after
+       the shortest ``hresetn`` alone, STATUS after every reset);
+       ``reset_rx``; unit benches of ``ubr_rst`` and ``ubr_ahb``
+   * - A write that meets the pass of its node holds ``ahb_hreadyout`` low
+       for as long as the stream source pauses inside probe B (10,171 hclk
+       cycles for 200 us), which stalls every master and slave of the bus
+     - serious
+     - the rx_clk side gives such a write 640 rx_clk cycles (probe B and the
+       pass take 519) and then answers with an error flag beside the
+       acknowledge; the write ends with ERROR and changes nothing, and every
+       access ends within 281 wait states at the rated clocks
+     - ``tests/ubr_wait_tb.sv`` (a 100 to 120 us pause, each waiting write
+       ends with ERROR after 272 to 281 wait states, a transfer behind it is
+       served at once, the writes issued again take effect); ``workload``
+       and ``ahb`` hold the waits with a source that does not pause
+   * - Both resets released together: the hclk side sees the rx_clk domain
+       leave reset two hclk edges after it does, so an rx access at the
+       third hclk edge gets ERROR, and a table restore started on
+       ``STATUS.LOST`` alone can be refused
+     - minor
+     - the specification and the integration notes say that rx accesses get
+       ERROR until ``STATUS.RXRST`` reads 0 (fourth or fifth edge at
+       power-up), and software restores the table only then
+     - reviewer's bench of ``ubr_rst`` and ``ubr_ahb``; ``reset_rx`` (both
+       resets together)
+   * - A reset port that rises within a flop's recovery time of an edge can
+       end its reset one edge later, so a transfer at the third hclk edge
+       can meet the hclk side still in reset
+     - minor
+     - the counts are stated for a release that meets the recovery time (a
+       release from a register on that clock), with one cycle more
+       otherwise
+     - none: the simulations have no timing checks, so this rests on the
+       synchronizer's structure
+   * - An event acknowledged less than an rx_clk cycle before ``hresetn``
+       falls is reported again, the lost-table event included
+     - minor
+     - the specification says so, next to the events that ``hresetn`` loses
+     - reviewer's bench of ``ubr_ahb``
+
+The wait limit is exercised only by ``tests/ubr_wait_tb.sv`` and the unit
+bench of ``ubr_ahb``. The locked top-level testbench never pauses its source
+that long, and an extra bench does not count for mutants at a release, so a
+mutant inside the limit's counter could survive there. The draw of release
+1.3.1 placed none in it (the survivors are release 1.3's). A source that
+idles for more than about 120 cycles in all inside probe B also makes such
+writes end with ERROR, which software must issue again.

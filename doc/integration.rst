@@ -101,7 +101,13 @@ reset         domain  minimum low             reset ends                        
 
 Until its reset ends, a domain accepts nothing. ``s_axis_tready`` stays low,
 and the AHB interconnect must not start a transfer to the block before the
-edge in the table. A transfer from that edge on is served normally.
+edge in the table. A transfer from that edge on is served normally. The
+counts hold where the port rises at least a flop's recovery time before the
+next edge of its clock, as a release from a register on that clock does, and
+a release closer to the edge can add one cycle. After a reset of both
+domains, rx accesses get ERROR until ``STATUS.RXRST`` reads 0, which at
+power-up with both ports released together is the fourth or fifth rising
+edge of hclk.
 
 Either domain can be reset without the other. After ``hresetn`` alone the
 stream carries on with the settings that the rx_clk side applied, but the
@@ -437,8 +443,9 @@ is issued again. The first burst of the node whose probe B starts after the
 COMMIT write has completed is equalized with the committed loading on every
 subcarrier, and the modem must switch from that burst on.
 
-After ``STATUS.LOST``, software writes the current loadings of every node
-that will send again as whole window halves. The G fields (bits 23:0) may
-take any value then, because ``VALID`` is clear for every node after an
-rx_clk reset. Software then clears ``STATUS.LOST`` and writes CTRL.APPLY
-again if its set differs from the reset values.
+After ``STATUS.LOST``, software waits for ``STATUS.RXRST`` to read 0 and
+writes the current loadings of every node that will send again as whole window
+halves. The G fields (bits 23:0) may take any value then, because ``VALID`` is
+clear for every node after an rx_clk reset. Software then clears
+``STATUS.LOST`` and writes CTRL.APPLY again if its set differs from the reset
+values.

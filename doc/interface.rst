@@ -246,9 +246,10 @@ The rx_clk side executes the write at most 4 hclk cycles before it
 completes, and a burst whose probe B starts within that time already takes
 the committed loading.
 
-After ``STATUS.LOST``, software writes the current loadings of every node
-that will send again, as whole window halves. The G fields (bits 23:0) may
-take any value then, because ``VALID`` is clear for every node after an
-rx_clk reset. Software then clears ``STATUS.LOST`` and writes CTRL.APPLY
-again if its set differs from the reset values, because the rx_clk side has
-returned to the reset values of ALPHA and THRESH.
+After ``STATUS.LOST``, software waits for ``STATUS.RXRST`` to read 0 and
+writes the current loadings of every node that will send again, as whole
+window halves. The G fields (bits 23:0) may take any value then, because
+``VALID`` is clear for every node after an rx_clk reset. Software then clears
+``STATUS.LOST`` and writes CTRL.APPLY again if its set differs from the reset
+values, because the rx_clk side has returned to the reset values of ALPHA and
+THRESH.

@@ -490,7 +490,11 @@ comes straight from the port.
   command only once it sees the old acknowledge low (the access waits). An
   event that the rx side offered and the hclk side had not yet acknowledged
   is reported after the reset, and one acknowledged before the reset is lost
-  with STATUS.
+  with STATUS. An event acknowledged less than an rx_clk cycle before
+  ``hresetn`` falls has not yet been seen acknowledged on the rx side, so it
+  may be reported again after the reset. This holds for the lost-table event
+  too, so ``STATUS.LOST`` can be set after an ``hresetn`` that follows an
+  ``rx_rst_n`` that closely.
 - Minimum lengths: ``rx_rst_n`` 4 hclk periods (80 ns), ``hresetn`` 4 hclk
   periods (80 ns). Each reset ends two cycles of its own clock after its
   port is released (the synchronizer), and until then its port accepts
@@ -498,7 +502,17 @@ comes straight from the port.
   at the fourth rising edge of rx_clk after ``rx_rst_n`` rises, or at the
   second in test mode. The interconnect must not start an AHB transfer to
   the block before the third rising edge of hclk after ``hresetn`` rises. An
-  access in that first cycle after the reset ends is served normally.
+  access in that first cycle after the reset ends is served normally. These
+  counts hold where the port rises at least the synchronizer flop's recovery
+  time before the next edge of its clock, as a release from a register on
+  that clock does. A release closer to that edge can end the reset one edge
+  later.
+- After a reset of both domains, the hclk side sees the rx_clk domain leave
+  its reset two hclk edges after that domain's own reset ends. Where
+  ``rx_rst_n`` rises less than about two rx_clk periods before ``hresetn``,
+  as at power-up with both released together, rx accesses in the first one
+  or two hclk cycles after the hclk reset ends therefore still get ERROR,
+  and ``STATUS.RXRST`` reads 1 until then.
 - ``STATUS.LOST`` is set in every hclk cycle in which ``STATUS.RXRST`` is 1,
   and once more when the rx_clk domain leaves its reset. The rx side's reset
   leaves a lost-table event pending, which the event channel carries to the
