@@ -3,67 +3,67 @@ ubr,bench_symbol_cycles,240
 ubr,bench_traffic_end_ns,481998
 ubr,bench_traffic_start_ns,222170
 ubr,bench_update_cycles,279
-ubr,cell_area_um2,1.74806e+06
+ubr,cell_area_um2,1.74844e+06
 ubr,core_area_um2,4.4867e+06
 ubr,die_area_um2,4.51503e+06
-ubr,excepted_endpoints,1358
+ubr,excepted_endpoints,1382
 ubr,exceptions,8
-ubr,hold_slack_ns,0.029808
+ubr,hold_slack_ns,0.046992
 ubr,max_delays_ns,8.51
 ubr,period_ns,8.51
-ubr,power_mw,60.941
-ubr,setup_slack_ns,0.852032
-ubr,synth_cells,99178
-ubr,timed_endpoints,51707
-ubr,wire_length_um,5.27001e+06
+ubr,power_mw,61.0434
+ubr,setup_slack_ns,0.746064
+ubr,synth_cells,99050
+ubr,timed_endpoints,51777
+ubr,wire_length_um,5.24141e+06
 ubr_eco,bench_symbol_cycles,240
 ubr_eco,bench_traffic_end_ns,481998
 ubr_eco,bench_traffic_start_ns,222170
 ubr_eco,bench_update_cycles,279
-ubr_eco,cell_area_um2,1.74931e+06
+ubr_eco,cell_area_um2,1.75026e+06
 ubr_eco,core_area_um2,4.4867e+06
 ubr_eco,die_area_um2,4.51503e+06
-ubr_eco,excepted_endpoints,1358
+ubr_eco,excepted_endpoints,1382
 ubr_eco,exceptions,8
-ubr_eco,hold_slack_ns,0.046968
+ubr_eco,hold_slack_ns,0.074991
 ubr_eco,max_delays_ns,8.51
 ubr_eco,period_ns,8.51
-ubr_eco,power_mw,60.955
-ubr_eco,setup_slack_ns,0.829846
-ubr_eco,synth_cells,99178
-ubr_eco,timed_endpoints,51707
-ubr_eco,wire_length_um,5.27036e+06
+ubr_eco,power_mw,61.0572
+ubr_eco,setup_slack_ns,0.746065
+ubr_eco,synth_cells,99050
+ubr_eco,timed_endpoints,51777
+ubr_eco,wire_length_um,5.24297e+06
 ubr_eco_metal,bench_symbol_cycles,240
 ubr_eco_metal,bench_traffic_end_ns,481998
 ubr_eco_metal,bench_traffic_start_ns,222170
 ubr_eco_metal,bench_update_cycles,279
-ubr_eco_metal,cell_area_um2,1.74931e+06
+ubr_eco_metal,cell_area_um2,1.75026e+06
 ubr_eco_metal,core_area_um2,4.4867e+06
 ubr_eco_metal,die_area_um2,4.51503e+06
-ubr_eco_metal,excepted_endpoints,1422
+ubr_eco_metal,excepted_endpoints,1446
 ubr_eco_metal,exceptions,8
-ubr_eco_metal,hold_slack_ns,0.046969
+ubr_eco_metal,hold_slack_ns,0.074991
 ubr_eco_metal,max_delays_ns,8.51
 ubr_eco_metal,period_ns,8.51
-ubr_eco_metal,power_mw,60.9788
-ubr_eco_metal,setup_slack_ns,0.829864
-ubr_eco_metal,synth_cells,99056
-ubr_eco_metal,timed_endpoints,51707
-ubr_eco_metal,wire_length_um,5.298e+06
+ubr_eco_metal,power_mw,61.081
+ubr_eco_metal,setup_slack_ns,0.748183
+ubr_eco_metal,synth_cells,100693
+ubr_eco_metal,timed_endpoints,51777
+ubr_eco_metal,wire_length_um,5.27109e+06
 ubr_metal,bench_symbol_cycles,240
 ubr_metal,bench_traffic_end_ns,481998
 ubr_metal,bench_traffic_start_ns,222170
 ubr_metal,bench_update_cycles,279
-ubr_metal,cell_area_um2,1.74806e+06
+ubr_metal,cell_area_um2,1.74844e+06
 ubr_metal,core_area_um2,4.4867e+06
 ubr_metal,die_area_um2,4.51503e+06
-ubr_metal,excepted_endpoints,1422
+ubr_metal,excepted_endpoints,1446
 ubr_metal,exceptions,8
-ubr_metal,hold_slack_ns,0.029809
+ubr_metal,hold_slack_ns,0.046992
 ubr_metal,max_delays_ns,8.51
 ubr_metal,period_ns,8.51
-ubr_metal,power_mw,60.9634
-ubr_metal,setup_slack_ns,0.848039
-ubr_metal,synth_cells,99056
-ubr_metal,timed_endpoints,51707
-ubr_metal,wire_length_um,5.29765e+06
+ubr_metal,power_mw,61.0673
+ubr_metal,setup_slack_ns,0.748165
+ubr_metal,synth_cells,100693
+ubr_metal,timed_endpoints,51777
+ubr_metal,wire_length_um,5.26954e+06
