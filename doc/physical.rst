@@ -274,6 +274,17 @@ branch:
   sent those pins 570 to 700 um away and pushed a third bank off its own net (run r13g-cts-a),
   so it was not kept.
 
+- Since release 1.3.1, each tree cell that drives only other tree cells over more than
+  200 um takes the drive-16 cell of its kind once the tree is built (UBR_CLOCK_TRUNK_SPAN).
+  The tree builder sizes a trunk cell by its load alone, and on the layout of release 1.3.1
+  it left drive-8 inverters on the first trunk nets (530 and 610 um) and drive-4 and drive-8
+  cells on longer nets further down. The update pipes' gate, whose 2,028 registers span the
+  canyon and both lower channels, sits below five such levels and under a subtree of six,
+  and the tree builder balances every other branch to it, so the mean arrival came to
+  2.037 ns against the 2.0 ns target (run release-1.3.1a). With 274 cells at drive 16 it is
+  1.988 ns, the furthest register 0.148 ns from it (run tree-1.3.1-b). A 100 um threshold
+  gave 1.992 ns and 0.159 ns, and was not kept (run tree-1.3.1-c).
+
 The trunk keeps release 1.1's settings. The tree has more cells than release 1.1's, because
 each gate's branch is clustered on its own, but 9,355 of the 10,909 registers are now
 behind gates (4,326 in release 1.1), most of them closed for most of the workload, and the

@@ -98,6 +98,7 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_sram_clocks.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export UBR_SRAM_CLOCK_LEVELS = 2
 export UBR_CLOCK_MAX_FANOUT = 8
+export UBR_CLOCK_TRUNK_SPAN = 200
 export UBR_SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export UBR_SRAM_CLOCK_REACH = 150
 # The SRAM input hold paths read up to 0.1 ns worse after extraction than the repair's

@@ -1,5 +1,31 @@
 set block [ord::get_db_block]
 
+# TRUNK DRIVE
+# The tree builder sizes a trunk cell by its load alone and can leave a drive-4 or drive-8
+# cell on a trunk net hundreds of um long, which every register behind it pays for. Each
+# tree cell that drives only other tree cells over more than UBR_CLOCK_TRUNK_SPAN um takes
+# the drive-16 cell of its kind.
+set dbu [$block getDbUnitsPerMicron]
+set trunk_cells 0
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]] || [string match clknet_leaf_* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set tree_only 1
+    foreach iterm [$net getITerms] {
+        if {![string match clkbuf_* [[$iterm getInst] getName]]} { set tree_only 0 }
+    }
+    set box [$net getTermBBox]
+    set span [expr {([$box dx] + [$box dy]) / double($dbu)}]
+    if {!$tree_only || $span <= $::env(UBR_CLOCK_TRUNK_SPAN)} continue
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regsub {^(sg13g2_(buf|inv))_(4|8)$} $master {\1_16} strong]} {
+        replace_cell [[$driver getInst] getName] $strong
+        incr trunk_cells
+    }
+}
+puts "\[INFO FLW-0938\] trunk drive: $trunk_cells tree cells over $::env(UBR_CLOCK_TRUNK_SPAN) um of trunk net take drive 16"
+
 # SRAM CLOCK LEAD
 # Each SRAM clock pin joins the tree up to UBR_SRAM_CLOCK_LEVELS buffer levels above the leaf
 # net of the registers that take its read data, so that it is clocked ahead of them and the
