@@ -765,3 +765,16 @@ mutant inside the limit's counter could survive there. The draw of release
 1.3.1 placed none in it (the survivors are release 1.3's). A source that
 idles for more than about 120 cycles in all inside probe B also makes such
 writes end with ERROR, which software must issue again.
+
+The release runs of 1.3.1 found two more, each worked from the layout:
+
+- The first release run's base passed sign-off, but its rx_clk tree reached the
+  registers at 2.037 ns on average against the 2.0 ns target. The update pipes'
+  gate sets the tree's depth, and the tree builder had left drive-8 inverters
+  on the first trunk nets. Tree cells that drive more than 200 um of trunk now
+  take drive 16 (1.988 ns, runs release-1.3.1a and tree-1.3.1-b).
+- The ECO's metal revision taps AHB address bits whose drive-2
+  input buffers already drive several hundred um in the ECO and leave little of
+  the 0.8 ns limit. The patch's extra load took them to 0.99 ns. Ranking the
+  repeaters by the base net's own span as well lowered that to 0.865 ns but did
+  not meet the limit (run metal-1.3.1-a). This item is open.

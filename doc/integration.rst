@@ -55,26 +55,26 @@ further exception is needed inside the block.
 The clock insertion delays at the block's clock ports, to the registers and to the
 SRAMs' clock pins in functional mode, are below (ns, propagated with the sign-off
 parasitics, half-way between the early and late arrival, from the base of run
-release-1.3b). The ECO revision and both metal revisions have the same tree. Release 1.3's
-tree is 0.101 ns later than release 1.2's (1.809 ns mean at the slow corner), because the
-spare flops are sinks of it and the spares and reset trees moved the placement, so the
-chip's tree must be balanced again for release 1.3. The physical notes derive the targets
-of 2.0 ns and of 0.17 ns from the mean (Ponokai-UBR physical design, Clock tree).
+release-1.3.1b). The ECO revision and both metal revisions have the same tree. Release
+1.3.1's tree is 0.078 ns later than release 1.3's (1.910 ns mean at the slow corner),
+because the repaired RTL moved the placement under the update pipes' gate, so the chip's
+tree must be balanced again for release 1.3.1. The physical notes derive the targets of
+2.0 ns and of 0.17 ns from the mean (Ponokai-UBR physical design, Clock tree).
 
 ==========  =======  =====================  =====================  =====
 clock       corner   registers              SRAM clock pins        skew
                      min / mean / max       min / mean / max
 ==========  =======  =====================  =====================  =====
-``rx_clk``  slow     1.840 / 1.910 / 2.035  1.690 / 1.729 / 1.798  0.196
-``rx_clk``  typical  1.183 / 1.245 / 1.334  1.077 / 1.118 / 1.176  0.151
-``rx_clk``  fast     0.810 / 0.866 / 0.929  0.743 / 0.777 / 0.823  0.120
-``hclk``    slow     0.916 / 0.937 / 0.947  none                   0.031
-``hclk``    typical  0.592 / 0.605 / 0.611  none                   0.018
-``hclk``    fast     0.411 / 0.418 / 0.422  none                   0.012
+``rx_clk``  slow     1.840 / 1.988 / 2.092  1.725 / 1.786 / 1.867  0.252
+``rx_clk``  typical  1.205 / 1.311 / 1.383  1.112 / 1.174 / 1.237  0.178
+``rx_clk``  fast     0.841 / 0.922 / 0.986  0.774 / 0.825 / 0.873  0.145
+``hclk``    slow     0.902 / 0.909 / 0.916  none                   0.014
+``hclk``    typical  0.602 / 0.606 / 0.612  none                   0.010
+``hclk``    fast     0.428 / 0.433 / 0.439  none                   0.011
 ==========  =======  =====================  =====================  =====
 
 The skew column is the spread of the registers' arrivals. The rx_clk tree
-has 11,045 register sinks (136 of them spare flops), most of them behind its
+has 11,058 register sinks (136 of them spare flops), most of them behind its
 39 clock gates, and the ten SRAM clock pins, the hclk tree 470 register sinks
 (2 spare flops). ``make timing-lists`` writes these figures for a sign-off run
 (``clock_summary.tsv``).

@@ -99,3 +99,22 @@ drc-extra-eco-1.3b,9ccc24c,make drc-extra-eco on the GDS of the record build (sa
 drc-extra-metal-1.3b,9ccc24c,make drc-extra-metal on the GDS of the record build (same DEF as release-1.3b),,,,,0,,"PASS, 862 rules, no marker, 48 min on 4 threads"
 ci-1.3b,1ec0323,.ci/run on a clean clone (make ci),,,,,,,"passed in 716 s"
 drc-extra-eco-metal-1.3b,9ccc24c,make drc-extra-eco-metal on the GDS of the record build (same DEF as release-1.3b),,,,,0,,"PASS, 862 rules, no marker, 47 min on 4 threads"
+bench-1.3.1-before,5d6cdc5 with the lock copied again,signoff --only design bench on the RTL of release 1.3,,,,,,,"13 of 14: reset_h fails, STATUS: seen 0x5, expected 0x1 (the lock's new check of hresetn alone)"
+bench-1.3.1,c73f541,signoff --only design bench on the repaired RTL,,,,,,,"14 of 14; the metal revision's patched bench 16 of 16"
+wait-bench-before,5d6cdc5 RTL with tests/ubr_wait_tb.sv,signoff --only design bench coverage (extra bench runs under coverage),,,,,,,"both runs of ubr_wait_tb fail: the first write in a 100 us source pause waited 5865 and 5367 wait states and ended OKAY"
+wait-bench-after,33566f4,signoff --only design bench coverage on the base and the metal revision,,,,,,,"both runs pass: writes in the pause end with ERROR after 272 to 281 wait states (278 the most seen), 221 with a source that does not pause, 7 for accesses that meet no pass; coverage 97.5% of lines"
+flow-1.3.1,c73f541,all four revisions to GDS; signoff slack electrical crossings rtl equiv structure routing power ir clocks sdc on the base,+0.746,0,+0.047 (fast),,0,1748440,"every check passed; 61.04 mW; ECO +0.746 and +0.075 ns; metal +0.748 ns; clock lists not run on these layouts"
+mut-1.3.1,c73f541,signoff --only coverage mutants with the design's own bench alone (as at a release),,,,,,,"lines 97.3%, branches 96.6%; 26 of 30 and 16 of 20, survivors 7 9 28 34 100 106 109 111 as in release 1.3"
+review-1.3.1,2d58ce2,review of the revised reset and wait sections with a bench of ubr_rst and ubr_ahb,,,,,,,"no fault of the design; three of the documents (both resets together, release near an edge, an event acknowledged just before hresetn), mended in 4410cfe; 281 wait states recomputed, 280 the most in 1200 random phases"
+ci-1.3.1a,33566f4,.ci/run on a clean clone (make ci),,,,,,,"passed in 1468 s, beside four record runs"
+rec-1.3.1,6900f0b,figure checks of the four revisions with --record,+0.746 / +0.746 / +0.748 / +0.748,0,+0.047 / +0.075 / +0.047 / +0.075,,0,1748440 / 1750260,"17 figures each recorded; superseded by rec-1.3.1b"
+release-1.3.1a,6900f0b,make -k signoff --release from an empty clone beside the lock; stopped in the ECO,+0.746,0,+0.047 (fast),,0,1748443,"SIGNOFF PASS ubr (31 passed), but make clock-tree-check failed: rx_clk insertion 2.037 ns against 2.0 (furthest 0.119 ns from the mean); stopped once the base's result was read"
+power-cts-1.3.1,working tree of 6900f0b,make power-cts: the power check of sign-off 1.6d on the clock-tree stage's layout (retried),,,,,,,"failed as before: extraction found no routed net; no power figure at the clock-tree stage"
+tree-1.3.1-a,6900f0b and 9ccc24c,clock tree step of both on their own placements; arrivals at the tree step's estimates,,,,,,,"mean 2.041 ns against 1.876 for 9ccc24c; the update pipes' gate (2028 registers) gets its clock at 0.980 ns against 0.846 through five trunk levels, with drive-8 inverters on the first two trunk nets (530 and 610 um) where 9ccc24c had drive 16"
+tree-1.3.1-b,a48a0d1,tree cells that drive only tree cells over 200 um take drive 16 (274 cells); routed; signoff slack electrical and clock lists,+0.831,0,+0.040 (fast),,0,,"rx_clk insertion 1.988 ns, furthest register 0.148 ns from the mean, SRAM leads pass; kept"
+tree-1.3.1-c,a48a0d1 with UBR_CLOCK_TRUNK_SPAN=100,the same with a 100 um threshold,+0.748,0,+0.022 (fast),,0,,"1.992 ns and 0.159 ns, hold 18 ps worse; not kept"
+drc-extra-base-1.3.1a,6900f0b,make drc-extra-base on the layout of flow-1.3.1,,,,,,,"stopped after 65 minutes when the tree changed the layout; no result"
+rec-1.3.1b,2794e3f,figure checks of the four revisions with --record and electrical,+0.831 / +0.831 / +0.831 / +0.831,0,+0.040 / +0.056 / +0.040 / +0.056,,0,1755170 / 1758250,"17 figures each recorded; the ECO's routing check was killed for memory with four runs and the own checks side by side (no result); the ECO metal revision fails electrical: 5 pins over 0.8 ns, worst 0.992 ns on net13304"
+metal-1.3.1-a,2794e3f with a changed metal script,base nets that gain loads take repeaters in order of their own span plus the new reach over drive; signoff electrical on both metal revisions,,,,,,,"ECO metal: 6 pins over 0.8 ns, worst 0.865 ns (net13304 now buffered 100 um from its drive-2 input buffer, which still drives 568 um; net13309 reaches 0.845 ns with a short branch); metal of the base passes; not kept"
+release-1.3.1b,2794e3f,make -k signoff --release from an empty clone beside the lock: four revisions,+0.831 / +0.831 / +0.831,0,+0.040 / +0.056 / +0.040 (fast),,0,1755169 / 1758246 / 1755169,"SIGNOFF PASS ubr (31 passed) and ubr_eco (32); ubr_metal FAIL on antenna (2 nets, ratios 368 and 305); ubr_eco_metal still being judged when the session's time for runs ended; every clock list, own check and view of the base and the ECO passed; DEFs equal the records (40fa0a9f 3588c6a1 435b7252)"
+ci-1.3.1b,2794e3f,.ci/run on a clean clone (make ci),,,,,,,"passed in 1008 s, beside the release run"

@@ -12,13 +12,14 @@ macros, laid out flat as one level, in two steppings: the base for the indoor
 grade and an ECO for the outdoor-cabinet stepping (60 ps of hold margin, a
 0.8 ns transition limit). From release 1.3 the base carries spare cells, and
 each stepping has a metal revision that changes function (specification
-Revision 1.3) through the metal and via masks below Metal5 alone.
+Revision 1.3) through the metal and via masks below Metal5 alone. Release
+1.3.1 mends two defects of the register side in every revision.
 
 ![routed layout](runs/ubr_layout.png)
 
-The routed base revision of release 1.3, 2679 x 1675 um core, the outline of
-release 1.1, with its 69 spare clusters and 16 channel groups drawn in
-yellow (run rec-1.3b, commit 34cdf26).
+The routed base revision of release 1.3.1, 2679 x 1675 um core, the outline
+of release 1.1, with its 69 spare clusters and 16 channel groups drawn in
+yellow (run release-1.3.1b, commit 2794e3f).
 
 ## Releases
 
@@ -30,6 +31,7 @@ yellow (run rec-1.3b, commit 34cdf26).
 | 1.2 | b1fbea9 | power recovery: 36% less power in the workload (93.5 to 60.0 mW) by clock gates, same function, outline, pins, macros and grid (runs/release_1_2.rst) | `git checkout b1fbea9`, then `make -k signoff SIGNOFF_FLAGS=--release` |
 | 1.3, first build | 3cefffb | spare cells, planned reset trees and the metal revisions; not signed off (the ECO metal revision's transitions and the SRAM lead check failed, runs/release_1_3.rst) | `git checkout 3cefffb`, then `make -k signoff SIGNOFF_FLAGS=--release` |
 | 1.3 | 9ccc24c | spare cells in the base, planned reset trees, and a metal revision of each stepping (FORMAT_COUNT write clears it, ID 0x55425202) on Metal1 to Metal4 and Via1 to Via3 only; signed off: SIGNOFF PASS for all four revisions under the release bars (runs/release_1_3b.rst) | `git checkout 9ccc24c`, then `make -k signoff SIGNOFF_FLAGS=--release` |
+| 1.3.1 | 2794e3f | release 1.3 with two defects mended in every revision: after `hresetn` alone rx accesses are served at once and STATUS.LOST stays clear, and a write that meets a pass ends within 281 wait states (ERROR after 640 rx_clk cycles); all four revisions laid out again. SIGNOFF PASS for the base (31 passed) and the ECO (32 passed) under the release bars; the base's metal revision failed the antenna check on 2 nets, and the ECO's metal revision, whose record run fails its 0.8 ns transition limit, was still running when this session ended; not signed off as a whole (runs/release_1_3_1.rst) | `git checkout 2794e3f`, then `make -k signoff SIGNOFF_FLAGS=--release` |
 
 Release 1.3 places spare cells in the base and proves them with a metal
 revision of each stepping. 69 clusters on a grid of at most 215 um over the
@@ -46,41 +48,53 @@ its layout maps a 75-cell delta and 30 repeaters onto 107 free spares of the
 routed database and routes only the touched nets, on Metal2 to Metal4, with
 every other wire held, so that no cell moves and Metal5, Via4, TopVia1 and
 TopMetal1 stay as they are. The first build of the release (3cefffb) failed
-on two items, which the second build fixes in the flow and the metal script
-(below). Releases 1.0 to 1.2 stay buildable from their commits.
+on two items, which the second build fixes in the flow and the metal script.
+Releases 1.0 to 1.3 stay buildable from their commits.
+
+Release 1.3.1 keeps release 1.3's function, spare plan, outline, pins, macros
+and grid, and mends two defects of the register side. The synchronizer that
+carries the rx_clk domain's reset state into hclk no longer restarts with the
+hclk reset, and the lost node table is reported by an event that the rx reset
+leaves pending, so `hresetn` alone no longer refuses rx accesses or sets
+STATUS.LOST. A write that meets the update pass of its node now gives up
+after 640 rx_clk cycles with ERROR and changes nothing, so that no pause of
+the stream source inside probe B can hold the AHB bus (interface notes,
+AHB-Lite slave). The RTL change moved the placement, and the tree step now
+gives long trunk nets drive-16 cells to keep rx_clk within its 2.0 ns
+insertion target.
 
 ## Targets and results
 
-Every release 1.3 figure is from run release-1.3b on commit 9ccc24c (sign-off
-runs `build/signoff/ubr`, `ubr_eco`, `ubr_metal` and `ubr_eco_metal`, their
-clock lists and own-check reports), which rebuilt the layouts of the recorded
-runs rec-1.3b, eco-rec-1.3b, metal-rec-1.3b and eco-metal-rec-1.3b (commit
-34cdf26) to the same DEF checksums. The kit's extra DRC rules ran on GDS files written from the same DEFs (runs drc-extra-*-1.3b). Release 1.2's figures
-are from run release-1.2 on commit b1fbea9.
+Every release 1.3.1 figure is from run release-1.3.1b on commit 2794e3f (sign-off
+runs `build/signoff/ubr`, `ubr_eco`, `ubr_metal` and `ubr_eco_metal`, their clock
+lists and own-check reports); its final DEFs equal those of the recorded runs
+rec-1.3.1b (base 40fa0a9f, ECO 3588c6a1, metal of the base 435b7252). Release 1.3's figures are
+from run release-1.3b on commit 9ccc24c.
 
-| target | specification | base 1.3 | ECO 1.3 | metal of base 1.3 | metal of ECO 1.3 | base 1.2 | ECO 1.2 |
+| target | specification | base 1.3.1 | ECO 1.3.1 | metal of base 1.3.1 | metal of ECO 1.3.1 | base 1.3 | ECO 1.3 |
 |---|---|---|---|---|---|---|---|
-| function | | release 1.2's | release 1.2's | Revision 1.3 | Revision 1.3 | | |
-| power (workload, typical corner) | at most 75 mW (1.2) | 60.94 mW | 60.96 mW | 60.96 mW | 60.98 mW | 60.0 mW | 60.0 mW |
-| cell area | at most 1,820,000 um2 (1.1) | 1,748,058 um2 | 1,749,314 um2 | the base's | the ECO's | 1,717,319 um2 | 1,719,982 um2 |
-| utilization | 56%, held to 55% to 57% | 56.40% | 56.44% | the base's | the ECO's | 55.41% | 55.49% |
+| function | | mended 1.3 | mended 1.3 | Revision 1.3, mended | Revision 1.3, mended | | |
+| power (workload, typical corner) | at most 75 mW (1.2) | 61.86 mW | 61.91 mW | 61.88 mW | 61.93 mW (rec-1.3.1b) | 60.94 mW | 60.96 mW |
+| cell area | at most 1,820,000 um2 (1.1) | 1,755,169 um2 | 1,758,246 um2 | the base's | the ECO's | 1,748,058 um2 | 1,749,314 um2 |
+| utilization | 56%, held to 55% to 57% | 56.63% | 56.73% | the base's | the ECO's | 56.40% | 56.44% |
 | outline, pins, macros, grid | release 1.1's, frozen | checks pass | frozen | frozen | frozen | checks pass | frozen |
-| rx_clk setup, slow corner | 8.51 ns, 0.25 ns uncertainty, 5% OCV | +0.852 ns | +0.830 ns | +0.848 ns | +0.830 ns | +0.955 ns | +0.954 ns |
-| hold, every corner and mode | 40 ps (base), 60 ps (ECO) uncertainty | +0.030 ns | +0.047 ns | +0.030 ns | +0.047 ns | +0.038 ns | +0.064 ns |
-| max transition on core nets | 1.2 ns (base), 0.8 ns (ECO) | 1.169 ns | 0.766 ns | 1.169 ns | 0.783 ns | 1.083 ns | 0.754 ns |
-| rx_clk insertion delay, slow | at most 2.0 ns | 1.910 ns | 1.911 ns | 1.912 ns | 1.912 ns | 1.809 ns | same tree |
-| rx_clk registers from the mean, slow | at most 0.17 ns | 0.125 ns | 0.124 ns | 0.124 ns | 0.123 ns | 0.154 ns | same tree |
-| SRAM clock lead over their bank registers | 0 to 0.5 ns | +0.128 to +0.246 ns | +0.128 to +0.245 ns | +0.132 to +0.248 ns | +0.133 to +0.247 ns | +0.125 to +0.219 ns | same tree |
-| static IR drop | 3% per rail | 0.063% | 0.063% | 0.063% | 0.063% | 0.042% | 0.042% |
+| rx_clk setup, slow corner | 8.51 ns, 0.25 ns uncertainty, 5% OCV | +0.831 ns | +0.831 ns | +0.831 ns | +0.831 ns (rec-1.3.1b) | +0.852 ns | +0.830 ns |
+| hold, every corner and mode | 40 ps (base), 60 ps (ECO) uncertainty | +0.040 ns | +0.056 ns | +0.040 ns | +0.055 ns (rec-1.3.1b) | +0.030 ns | +0.047 ns |
+| max transition on core nets | 1.2 ns (base), 0.8 ns (ECO) | 1.077 ns | 0.750 ns | electrical passes | **0.992 ns, 5 pins over** (rec-1.3.1b) | 1.169 ns | 0.766 ns |
+| rx_clk insertion delay, slow | at most 2.0 ns | 1.988 ns | 1.988 ns | 1.988 ns | same tree | 1.910 ns | 1.911 ns |
+| rx_clk registers from the mean, slow | at most 0.17 ns | 0.148 ns | 0.148 ns | 0.148 ns | same tree | 0.125 ns | 0.124 ns |
+| SRAM clock lead over their bank registers | 0 to 0.5 ns | +0.144 to +0.235 ns | +0.144 to +0.235 ns | same tree, check passes | same tree | +0.128 to +0.246 ns | +0.128 to +0.245 ns |
+| static IR drop | 3% per rail | 0.078% | 0.078% | 0.078% | not run | 0.063% | 0.063% |
 | update latency, symbol rate | at most 280 and 240 cycles | 279, 240 | same RTL | 279, 240 | same RTL | 279, 240 | same RTL |
-| DRC, LVS, antennas | no marker | pass | pass | pass | pass | pass | pass |
-| the kit's extra DRC rules | no marker | 862 rules, none | 862 rules, none | 862 rules, none | 862 rules, none | 862 rules, none | 862 rules, none |
-| spare cells | about 1% to 1.5% of the cells, about 25,000 um2 | 1,970 (1.7%), 27,581 um2 | the base's | 107 used | 107 used | none | none |
-| register to nearest spare gate, buffer, delay cell | about 150 um | 131, 141, 145 um | the base's | | | | |
-| hold cells | under 10% of the cell area after the ECO | | 0.86% | | | | 0.90% |
-| cells moved | ECO at most 2%; metal revisions none | | 0 of 116,573 | 0 | 0 | | 0 of 114,378 |
-| masks changed | metal revisions: none from Metal5 up | | | Metal1 to Metal4, Via1 to Via3 | the same | | |
-| mutants | 26 of 30 and 14 of 20 caught | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 |
+| AHB wait states, rated clocks | a stated maximum | 281 (interface notes) | same RTL | same | same RTL | unbounded | unbounded |
+| DRC, LVS, antennas | no marker | pass | pass | DRC and LVS pass; **antennas: 2 nets over** (ratios 368 and 305, at most 200) | not run | pass | pass |
+| the kit's extra DRC rules | no marker | not run | not run | not run | not run | 862 rules, none | 862 rules, none |
+| spare cells | about 1% to 1.5% of the cells, about 25,000 um2 | 1,970 (1.7%), 27,581 um2 | the base's | 108 used (75 delta cells, 30 repeaters) | 108 used | 1,970 (1.7%) | the base's |
+| register to nearest spare gate, buffer, delay cell | about 150 um | 132, 141, 145 um | the base's | | | 131, 141, 145 um | |
+| hold cells | under 10% of the cell area after the ECO | | 0.89% | | | | 0.86% |
+| cells moved | ECO at most 2%; metal revisions none | | 1 of 116,603 | 0 | 0 | | 0 of 116,573 |
+| masks changed | metal revisions: none from Metal5 up | | | Metal1 to Metal4, Via1 to Via3 (294 nets) | the same | | |
+| mutants | 26 of 30 and 14 of 20 caught | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 | 26 of 30, 17 of 20 | not run | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 |
 
 The requirements estimated about 32,000 cells before trial synthesis; the
 specification explains the difference (Ponokai-UBR specification, Size). No
@@ -89,70 +103,74 @@ level, so flat timing across a hierarchy does not apply and was not run.
 
 ## What is closed and what is open
 
-Closed in release 1.3:
+Closed in release 1.3.1:
 
-- Spare cells. The base holds 1,970 spares (27,581 um2) in 69 clusters and
-  16 channel groups, FIRM from their placement on; every register lies within
-  131 um of a spare gate, 141 um of a buffer and 145 um of a delay cell, and
-  the bank registers in the channels within 865 um of a spare flop (physical
-  notes, Spare cells). The 138 spare flops are stitched into their clock's
-  chains; the scan shift check shifts through all eight chains of every
-  revision. `make spare-distance` and the floorplan check hold the plan, each
-  with its self-test.
-- The base and the ECO meet every release 1.2 target with the spares: about
-  61.0 mW, 56.40% and 56.44% utilization, rx_clk insertion 1.910 ns with every
-  register within 0.125 ns of the mean, hold +30 and +47 ps. The ECO uses no
-  spare and moves none (`make eco-figures` fails on one that moves, its
-  self-test shifts one), and moves none of the base's cells.
-- SRAM clock leads. Every SRAM clock pin leads its bank registers by +0.128 to
-  +0.248 ns in all four revisions (make clock-lead-check). In the first build
-  the second bank of node-table pairs 0 and 1 found its read registers' upper
-  net full and joined one level up behind its own buffer, clocked with its
-  registers (-0.004 and -0.002 ns); such a pin now joins one level up without
-  a buffer, one buffer ahead of its registers (physical notes, Clock tree).
-- Both resets reach their pins through planned trees: the furthest rx_clk
-  reset pin is 0.86 ns behind the test-mode multiplexer against 4.71 ns of
-  repair buffers in release 1.2 (physical notes, Reset distribution).
-- The metal revisions. One script (`make metal`, `make eco-metal`) maps the
-  75-cell delta of Revision 1.3 and 30 repeaters onto free spares of each
-  stepping's routed database and routes only the touched nets, on Metal2 to
-  Metal4, with every other wire held. No cell is added, removed, resized or
-  moved; Metal5, Via4, TopVia1 and TopMetal1 are unchanged (frozen in sign-off);
-  the masks that change are Metal1 (the Via1 pads), Via1, Metal2, Via2, Metal3,
-  Via3 and Metal4 (`make metal-masks`, 322 nets). Equivalence with the
-  resynthesized patched RTL and the rtl check against the patched RTL pass in
-  both. The ECO's metal revision now meets the ECO's 0.8 ns transition limit
-  (0.783 ns): in the first build a drive-1 command register reached 0.853 ns
-  because drive-2 registers around it had taken the spare buffers in reach;
-  nets now take repeaters in order of span over drive, two spare inverters of
-  a group stand in where no buffer is in reach, and the reach is 200 um
-  (physical notes, Metal revision).
-- The patched testbench adds the runs `format_clear` and `format_reset`, which
-  cover review findings 22 (read right after the write, each reset alone in
-  each cycle of the write); `make metal-bench-selftest` sees them fail on ten
-  wrong variants of the patched RTL. CI runs the patched design's checks.
+- `hresetn` alone. The rx_clk domain's reset state reaches hclk through a
+  synchronizer with no reset, so an rx access in the first cycle after the
+  hclk reset is served and STATUS.RXRST and STATUS.LOST stay clear; the rx
+  reset leaves a lost-table event pending, so STATUS.LOST is still set after
+  every `rx_rst_n` and at power-up. The locked testbench's run `reset_h`
+  failed on release 1.3's RTL and passes; the unit benches of `ubr_rst` and
+  `ubr_ahb` check the same and fail on release 1.3's RTL.
+- Bounded waits. A write that meets the pass of its node ends with ERROR and
+  changes nothing after 640 rx_clk cycles; every access ends within 281 wait
+  states at the rated clocks (interface notes, AHB-Lite slave). The extra
+  bench `tests/ubr_wait_tb.sv` pauses the source 100 to 120 us inside probe B
+  and fails on release 1.3's RTL (5,865 wait states); on the repaired RTL
+  each waiting write ends with ERROR after 272 to 281 wait states, a transfer
+  behind it is served at once, and writes with a source that does not pause
+  still complete OKAY after the pass (221 wait states at most).
+- The specification, interface and integration notes state the mended
+  mechanisms and fill ten gaps and one false sentence (loading as stored,
+  first beat after a reset, lost events, dropped symbols, the cut beat's
+  tuser, CTRL, unlisted bits, access and event timings, the loading protocol,
+  the timing offset's node, the shadow set after `hresetn`). A review of the
+  revised sections found three corners of the reset text and no fault of the
+  design (design review, Release 1.3.1).
+- A new layout of every revision from the repaired RTL, signed off for the base and the ECO: SIGNOFF PASS under the release bars in run release-1.3.1b, with every clock list, own check and view passing.
+  The first release run (release-1.3.1a) found the rx_clk insertion at
+  2.037 ns; the tree step now gives tree cells that drive more than 200 um of
+  trunk the drive-16 cell of their kind (1.988 ns, physical notes, Clock
+  tree). Mutants 26 of 30 and 16 of 20 with the same survivors as release
+  1.3; equivalence and the rtl check against the repaired RTL pass; the ECO
+  adds 423 cells and resizes 3, moves 1 of the base's 116,603 cells and no
+  spare, and its hold cells take 0.89% of the cell area.
 
 Open, and listed rather than hidden:
 
-- The spares come to 1.7% of the cells against the plan's 1% to 1.5%, because
-  of the drive-2 gates, the second buffer and the tie cells that the fan-out
-  limit of 8 asks for; their area (27,581 um2) is the plan's.
-- 66 spares lie under wires of nets that reach Metal5 and are left out of any
-  metal change, since reaching them would move such a net.
-- 37 nets of the patch that span more than 200 um found no free spare buffer
-  or inverter pair within reach of their driver and are driven unbuffered;
-  all of them meet the transition limits (worst 0.783 ns in the ECO's metal
-  revision against 0.8 ns), but the margin there is 17 ps.
-- The base's worst transition is 1.169 ns against 1.2 ns, and its hold at the
-  fast corner +30 ps beyond the 40 ps uncertainty; both pass with less margin
-  than in release 1.2.
-- The rx_clk insertion of 1.910 ns leaves 90 ps to the 2.0 ns target.
+- The metal revisions are not signed off in release 1.3.1. The base's metal
+  revision passes every check but antennas: two patched nets of AHB address
+  bits (net13300, net13309) run on Metal3 to the gates of base buffers with
+  antenna ratios of 368 and 305 against 200, and the metal script has no
+  antenna repair. The ECO's metal revision leaves 5 pins over the ECO's
+  0.8 ns (worst 0.992 ns on net13304, `ahb_haddr[3]`): its drive-2 input
+  buffer already drives 568 um in the ECO, and the patch's branch to the ID
+  decode finds no free spare buffer within 200 um. Ranking the repeaters by
+  the base net's own span as well gave 0.865 ns and was not kept (run
+  metal-1.3.1-a). Both rows stand in `tb/pending`. The fix belongs to the
+  metal script (jumpers to Metal4, repeaters at the tap) or to the ECO,
+  which could leave room on the address bits' input buffers.
+- The kit's extra DRC rules were not run on the layouts of release 1.3.1
+  (about 50 minutes a revision); release 1.3's layouts passed them.
+- The rx_clk tree meets its targets with little margin: 1.988 ns against
+  2.0 ns, and the furthest register 0.148 ns from the mean against 0.17 ns.
+  The update pipes' gate, whose 2,028 registers span the canyon and both
+  lower channels, sets the tree's depth.
+- The wait limit is exercised by the extra bench and the unit bench alone; the
+  locked testbench never pauses its source that long, and an extra bench does
+  not count for mutants at a release. A source that idles more than about 120
+  cycles in all inside probe B also makes such writes end with ERROR, which
+  software issues again.
+- The spares come to 1.7% of the cells against the plan's 1% to 1.5%, and
+  those under wires that reach Metal5 are left out of any metal change.
 - Release 1.2's open items stand: no power figure at the clock-tree stage
   (the power check still refuses an unrouted layout: "extraction found no
-  routed net", retried with sign-off 1.6d in run power-cts-1.3b), survivor 34
-  uncaught with the figure over all modules at its bar (26 of 30), the gate
-  window check's `scan_en` rule unexercised, and the SDC views' bracketed
-  register names read only by OpenSTA.
+  routed net", retried with sign-off 1.6d in run power-cts-1.3.1), survivor
+  34 uncaught with the figure over all modules at its bar (26 of 30), the
+  gate window check's `scan_en` rule unexercised, and the SDC views'
+  bracketed register names read only by OpenSTA.
+- The ECO is held by `make eco-figures` (at most 2% moved, no spare touched)
+  rather than the plan's frozen placement; it moved 1 cell of the base.
 
 ## Building and testing
 
