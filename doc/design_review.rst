@@ -778,3 +778,6 @@ The release runs of 1.3.1 found two more, each worked from the layout:
   the 0.8 ns limit. The patch's extra load took them to 0.99 ns. Ranking the
   repeaters by the base net's own span as well lowered that to 0.865 ns but did
   not meet the limit (run metal-1.3.1-a). This item is open.
+- In both metal revisions two new Metal3 branches of AHB address bits reach base
+  buffer gates with antenna ratios of 291 to 368 against 200, and the metal script
+  has no antenna repair. This item is open.

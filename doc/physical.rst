@@ -471,7 +471,7 @@ which the wiring differs from the start layout, with the nets on each.
 The script has no antenna repair, since no diode can be added, and it cannot ease a base
 driver that is already near its transition limit when its net gains a load. On the layouts
 of release 1.3.1 both happen on AHB address bits: two new Metal3 branches break the antenna
-rule in the base's metal revision, and a drive-2 input buffer reaches 0.992 ns in the
+rule in both metal revisions, and a drive-2 input buffer reaches 0.992 ns in the
 ECO's (Ponokai-UBR run records, Release 1.3.1).
 
 Checks

@@ -82,11 +82,15 @@ Commit 2794e3f was cloned into an empty folder beside the lock and built with on
 
 Every clock list, own check and view of the base and the ECO passed. The final DEFs equal
 the recorded runs (base ``40fa0a9f``, ECO ``3588c6a1``, metal revision of the base
-``435b7252``). The ECO's metal revision was still being judged when the session's time for
-runs ended, so its verdict in this run is not recorded. Its record run (rec-1.3.1b) failed
-electrical::
+``435b7252``). The sign-off of the ECO's metal revision had failed two checks, with every
+other check read by then passing (design, bench, placement, structure, grid, macros,
+crossings, equiv, parasitics, slack, corners), and was still running its remaining checks
+when the session's time for runs ended, so its verdict is not recorded::
 
-    FAIL  electrical   17 of 19 items passed
+    FAIL  antenna      0 of 1 items passed, 146 s
+        fail nets: 2 nets break an antenna rule: net13300 on Metal3 at rebuffer25638/A (ratio 291.01, at most 200.00),
+        net13309 on Metal3 at rebuffer25642/A (ratio 304.55, at most 200.00)
+    FAIL  electrical   17 of 19 items passed, 353 s
         fail slew/func/slow_1p08V_125C: 5 pins over; worst spare_c58_nor2_2/B 0.9917 ns (at most 0.8),
         fanout26070/A 0.9769 ns (at most 0.8)
 

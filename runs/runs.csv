@@ -116,5 +116,5 @@ tree-1.3.1-c,a48a0d1 with UBR_CLOCK_TRUNK_SPAN=100,the same with a 100 um thresh
 drc-extra-base-1.3.1a,6900f0b,make drc-extra-base on the layout of flow-1.3.1,,,,,,,"stopped after 65 minutes when the tree changed the layout; no result"
 rec-1.3.1b,2794e3f,figure checks of the four revisions with --record and electrical,+0.831 / +0.831 / +0.831 / +0.831,0,+0.040 / +0.056 / +0.040 / +0.056,,0,1755170 / 1758250,"17 figures each recorded; the ECO's routing check was killed for memory with four runs and the own checks side by side (no result); the ECO metal revision fails electrical: 5 pins over 0.8 ns, worst 0.992 ns on net13304"
 metal-1.3.1-a,2794e3f with a changed metal script,base nets that gain loads take repeaters in order of their own span plus the new reach over drive; signoff electrical on both metal revisions,,,,,,,"ECO metal: 6 pins over 0.8 ns, worst 0.865 ns (net13304 now buffered 100 um from its drive-2 input buffer, which still drives 568 um; net13309 reaches 0.845 ns with a short branch); metal of the base passes; not kept"
-release-1.3.1b,2794e3f,make -k signoff --release from an empty clone beside the lock: four revisions,+0.831 / +0.831 / +0.831,0,+0.040 / +0.056 / +0.040 (fast),,0,1755169 / 1758246 / 1755169,"SIGNOFF PASS ubr (31 passed) and ubr_eco (32); ubr_metal FAIL on antenna (2 nets, ratios 368 and 305); ubr_eco_metal still being judged when the session's time for runs ended; every clock list, own check and view of the base and the ECO passed; DEFs equal the records (40fa0a9f 3588c6a1 435b7252)"
+release-1.3.1b,2794e3f,make -k signoff --release from an empty clone beside the lock: four revisions,+0.831 / +0.831 / +0.831,0,+0.040 / +0.056 / +0.040 (fast),,0,1755169 / 1758246 / 1755169,"SIGNOFF PASS ubr (31 passed) and ubr_eco (32); ubr_metal FAIL on antenna (2 nets, ratios 368 and 305); ubr_eco_metal FAIL on antenna (the same 2 nets, 291 and 305) and electrical (5 pins over 0.8 ns, worst 0.992 ns), its remaining checks still running when the session's time for runs ended; every clock list, own check and view of the base and the ECO passed; DEFs equal the records (40fa0a9f 3588c6a1 435b7252)"
 ci-1.3.1b,2794e3f,.ci/run on a clean clone (make ci),,,,,,,"passed in 1008 s, beside the release run"

@@ -31,7 +31,7 @@ yellow (run release-1.3.1b, commit 2794e3f).
 | 1.2 | b1fbea9 | power recovery: 36% less power in the workload (93.5 to 60.0 mW) by clock gates, same function, outline, pins, macros and grid (runs/release_1_2.rst) | `git checkout b1fbea9`, then `make -k signoff SIGNOFF_FLAGS=--release` |
 | 1.3, first build | 3cefffb | spare cells, planned reset trees and the metal revisions; not signed off (the ECO metal revision's transitions and the SRAM lead check failed, runs/release_1_3.rst) | `git checkout 3cefffb`, then `make -k signoff SIGNOFF_FLAGS=--release` |
 | 1.3 | 9ccc24c | spare cells in the base, planned reset trees, and a metal revision of each stepping (FORMAT_COUNT write clears it, ID 0x55425202) on Metal1 to Metal4 and Via1 to Via3 only; signed off: SIGNOFF PASS for all four revisions under the release bars (runs/release_1_3b.rst) | `git checkout 9ccc24c`, then `make -k signoff SIGNOFF_FLAGS=--release` |
-| 1.3.1 | 2794e3f | release 1.3 with two defects mended in every revision: after `hresetn` alone rx accesses are served at once and STATUS.LOST stays clear, and a write that meets a pass ends within 281 wait states (ERROR after 640 rx_clk cycles); all four revisions laid out again. SIGNOFF PASS for the base (31 passed) and the ECO (32 passed) under the release bars; the base's metal revision failed the antenna check on 2 nets, and the ECO's metal revision, whose record run fails its 0.8 ns transition limit, was still running when this session ended; not signed off as a whole (runs/release_1_3_1.rst) | `git checkout 2794e3f`, then `make -k signoff SIGNOFF_FLAGS=--release` |
+| 1.3.1 | 2794e3f | release 1.3 with two defects mended in every revision: after `hresetn` alone rx accesses are served at once and STATUS.LOST stays clear, and a write that meets a pass ends within 281 wait states (ERROR after 640 rx_clk cycles); all four revisions laid out again. SIGNOFF PASS for the base (31 passed) and the ECO (32 passed) under the release bars; both metal revisions failed the antenna check on 2 patched nets, and the ECO's metal revision its 0.8 ns transition limit on 5 pins; not signed off as a whole (runs/release_1_3_1.rst) | `git checkout 2794e3f`, then `make -k signoff SIGNOFF_FLAGS=--release` |
 
 Release 1.3 places spare cells in the base and proves them with a metal
 revision of each stepping. 69 clusters on a grid of at most 215 um over the
@@ -80,14 +80,14 @@ from run release-1.3b on commit 9ccc24c.
 | outline, pins, macros, grid | release 1.1's, frozen | checks pass | frozen | frozen | frozen | checks pass | frozen |
 | rx_clk setup, slow corner | 8.51 ns, 0.25 ns uncertainty, 5% OCV | +0.831 ns | +0.831 ns | +0.831 ns | +0.831 ns (rec-1.3.1b) | +0.852 ns | +0.830 ns |
 | hold, every corner and mode | 40 ps (base), 60 ps (ECO) uncertainty | +0.040 ns | +0.056 ns | +0.040 ns | +0.055 ns (rec-1.3.1b) | +0.030 ns | +0.047 ns |
-| max transition on core nets | 1.2 ns (base), 0.8 ns (ECO) | 1.077 ns | 0.750 ns | electrical passes | **0.992 ns, 5 pins over** (rec-1.3.1b) | 1.169 ns | 0.766 ns |
+| max transition on core nets | 1.2 ns (base), 0.8 ns (ECO) | 1.077 ns | 0.750 ns | electrical passes | **0.992 ns, 5 pins over** | 1.169 ns | 0.766 ns |
 | rx_clk insertion delay, slow | at most 2.0 ns | 1.988 ns | 1.988 ns | 1.988 ns | same tree | 1.910 ns | 1.911 ns |
 | rx_clk registers from the mean, slow | at most 0.17 ns | 0.148 ns | 0.148 ns | 0.148 ns | same tree | 0.125 ns | 0.124 ns |
 | SRAM clock lead over their bank registers | 0 to 0.5 ns | +0.144 to +0.235 ns | +0.144 to +0.235 ns | same tree, check passes | same tree | +0.128 to +0.246 ns | +0.128 to +0.245 ns |
 | static IR drop | 3% per rail | 0.078% | 0.078% | 0.078% | not run | 0.063% | 0.063% |
 | update latency, symbol rate | at most 280 and 240 cycles | 279, 240 | same RTL | 279, 240 | same RTL | 279, 240 | same RTL |
 | AHB wait states, rated clocks | a stated maximum | 281 (interface notes) | same RTL | same | same RTL | unbounded | unbounded |
-| DRC, LVS, antennas | no marker | pass | pass | DRC and LVS pass; **antennas: 2 nets over** (ratios 368 and 305, at most 200) | not run | pass | pass |
+| DRC, LVS, antennas | no marker | pass | pass | DRC and LVS pass; **antennas: 2 nets over** (ratios 368 and 305, at most 200) | **antennas: the same 2 nets** (291 and 305); DRC and LVS not finished | pass | pass |
 | the kit's extra DRC rules | no marker | not run | not run | not run | not run | 862 rules, none | 862 rules, none |
 | spare cells | about 1% to 1.5% of the cells, about 25,000 um2 | 1,970 (1.7%), 27,581 um2 | the base's | 108 used (75 delta cells, 30 repeaters) | 108 used | 1,970 (1.7%) | the base's |
 | register to nearest spare gate, buffer, delay cell | about 150 um | 132, 141, 145 um | the base's | | | 131, 141, 145 um | |
@@ -141,13 +141,16 @@ Open, and listed rather than hidden:
 - The metal revisions are not signed off in release 1.3.1. The base's metal
   revision passes every check but antennas: two patched nets of AHB address
   bits (net13300, net13309) run on Metal3 to the gates of base buffers with
-  antenna ratios of 368 and 305 against 200, and the metal script has no
-  antenna repair. The ECO's metal revision leaves 5 pins over the ECO's
+  antenna ratios of 368 and 305 against 200 (291 and 305 in the ECO's), and
+  the metal script has no antenna repair. The ECO's metal revision also
+  leaves 5 pins over the ECO's
   0.8 ns (worst 0.992 ns on net13304, `ahb_haddr[3]`): its drive-2 input
   buffer already drives 568 um in the ECO, and the patch's branch to the ID
   decode finds no free spare buffer within 200 um. Ranking the repeaters by
   the base net's own span as well gave 0.865 ns and was not kept (run
-  metal-1.3.1-a). Both rows stand in `tb/pending`. The fix belongs to the
+  metal-1.3.1-a). Both rows stand in `tb/pending`. The release run's sign-off
+  of the ECO's metal revision had reached these two failures and was still
+  running its remaining checks when this session's time for runs ended. The fix belongs to the
   metal script (jumpers to Metal4, repeaters at the tap) or to the ECO,
   which could leave room on the address bits' input buffers.
 - The kit's extra DRC rules were not run on the layouts of release 1.3.1
