@@ -457,10 +457,22 @@ database of the base and of the ECO revision:
   first. A drive-1 XNOR2 read 0.81 ns over 246 um at the slow corner, and a drive-1
   command register 0.853 ns over 259 um, against the ECO's 0.8 ns, while drive-2
   registers around it had taken the buffers in reach (release-1.3).
+- ``scripts/metal_cut.py`` picks where each base net that gains loads takes its branch.
+  Where the new loads lie nearer to the net's driver than to any straight piece of 5 um or
+  more of its wire on Metal2 to Metal4, and the driver rises through a via stack of its
+  own (Via1 to Via3, within 20 um of the cell and reaching no other pin) to one Metal4
+  piece of 1 um or more under the net's Via4, the stack is cut out of the net: the
+  branch then leaves from the driver's pin. A net whose trunk runs on Metal5 has only
+  such short pieces beside its driver, so its nearest long piece can lie at the trunk's
+  far end, and a branch drawn back from there runs the trunk's length again below it.
 - ``flow/metal_route.tcl`` routes those nets in a scratch layout read from the patched
   DEF. Every other net is turned into a special net whose shapes are its wires, so the
   router moves none of them. A net that gains loads gets a tap net from its new loads to a
-  pin drawn on its own wire nearest to them. New wires go on Metal2 to Metal4 only.
+  pin drawn on its own wire: the Metal4 piece on its driver's cut stack, with the
+  driver's pin in the tap net, or else the nearest long piece. New wires go on Metal2 to
+  Metal4 only. The router's antenna repair (jumpers only, since no diode can be added)
+  runs on the scratch layout, where it sees the new wires but not the base wire that a
+  branch joins.
 - ``scripts/metal_splice.py`` writes the routed nets and the taps' branches into the
   patched DEF, and the flow's final report and GDS run in the variant's folder.
 
@@ -468,11 +480,11 @@ No cell is added, removed, resized or moved, and fill stays where it is. Equival
 proved against the patched RTL's own synthesis. ``make metal-masks`` lists the masks on
 which the wiring differs from the start layout, with the nets on each.
 
-The script has no antenna repair, since no diode can be added, and it cannot ease a base
-driver that is already near its transition limit when its net gains a load. On the layouts
-of release 1.3.1 both happen on AHB address bits: two new Metal3 branches break the antenna
-rule in both metal revisions, and a drive-2 input buffer reaches 0.992 ns in the
-ECO's (Ponokai-UBR run records, Release 1.3.1).
+The script cannot ease a base driver that is already near its transition limit when its
+net gains a load, other than by a free spare repeater in reach, and its antenna repair
+does not see a branch's base wire; the sign-off's antenna and transition checks of the
+patched layout are what hold both. Five AHB address bits take their branch at the driver
+in both metal revisions (Ponokai-UBR run records, Release 1.3.1).
 
 Checks
 ------

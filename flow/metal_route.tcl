@@ -35,6 +35,15 @@ set tap_length [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
 set tapped [dict create]
 set taps {}
 set index 0
+set driver_taps [dict create]
+set file [open $::env(UBR_METAL_DRIVER_TAPS)]
+foreach line [split [read $file] \n] {
+    if {[llength $line] >= 7} {
+        dict set driver_taps [lindex $line 0] [lrange $line 1 6]
+    }
+}
+close $file
+set at_drivers 0
 dict for {name flag} $extended {
     set net [$block findNet $name]
     set loads [lmap iterm [$net getITerms] {
@@ -58,6 +67,13 @@ dict for {name flag} $extended {
     # net, so where the net has no long piece on these layers its longest piece is taken. A
     # patch is never taken, because a branch that starts inside one is not joined to the
     # net's wire graph.
+    # A net whose driver's stack was cut out (scripts/metal_cut.py) takes its branch at the
+    # driver: the Metal4 piece that stood on the stack is the tap, and the driver's pin joins
+    # the tap net, so that the router draws the stack again with the branch.
+    set at_driver [dict exists $driver_taps $name]
+    if {$at_driver} {
+        lassign [dict get $driver_taps $name] piece_layer cx1 cy1 cx2 cy2 driver_name
+    }
     set best [dict create long "" short ""]
     set distance [dict create long 0 short 0]
     odb::dbWireShapeItr_begin $shapes [$net getWire]
@@ -66,6 +82,14 @@ dict for {name flag} $extended {
         set layer [odb::dbShape_getTechLayer $shape]
         if {[$layer getName] ni $routing_layers} continue
         set box [odb::dbShape_getBox $shape]
+        if {$at_driver} {
+            # The piece whose box holds the centre line given.
+            if {[$layer getName] eq $piece_layer && [$box xMin] <= $cx1 && [$box yMin] <= $cy1 &&
+                [$box xMax] >= $cx2 && [$box yMax] >= $cy2 && [dict get $best long] eq ""} {
+                dict set best long [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            continue
+        }
         set length [expr {max([$box dx], [$box dy])}]
         set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
         set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
@@ -88,6 +112,15 @@ dict for {name flag} $extended {
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $tap
+    }
+    if {$at_driver} {
+        set driver [[$block findInst $driver_name] getFirstOutput]
+        if {$driver eq "NULL" || [$driver getNet] ne $net} {
+            utl::error FLW 982 "extended net $name is not driven by $driver_name"
+        }
+        $driver disconnect
+        $driver connect $tap
+        incr at_drivers
     }
     set bterm [odb::dbBTerm_create $tap $tap_name]
     $bterm setIoType INPUT
@@ -136,7 +169,7 @@ foreach net [$block getNets] {
     $net setSpecial
     lappend held $net $special
 }
-puts "METAL held nets [expr {[llength $held] / 2}], routed nets [dict size $touched], taps [dict size $extended]"
+puts "METAL held nets [expr {[llength $held] / 2}], routed nets [dict size $touched], taps [dict size $extended] ($at_drivers at the driver)"
 set file [open $::env(UBR_METAL_TAPS) w]
 foreach {tap name} $taps {
     puts $file "$tap $name"

@@ -43,14 +43,23 @@ $(ORFS_WORK)/results/ihp-sg13g2/$(TOP)/$(1)/patch/patched.def: $(ORFS_WORK)/resu
 	UBR_METAL_OUT_DEF=$$(abspath $$@) $(METAL_SESSION) flow/metal_patch.tcl > $$(@D)/patch.log 2>&1 || { tail -5 $$(@D)/patch.log; exit 1; }
 	@grep "^METAL delta" $$(@D)/patch.log
 
-$(ORFS_WORK)/results/ihp-sg13g2/$(TOP)/$(1)/patch/routed.def: $(ORFS_WORK)/results/ihp-sg13g2/$(TOP)/$(1)/patch/patched.def flow/metal_route.tcl
+# The driver's own via stack is cut out of each extended net whose new loads lie nearer to
+# its driver than to any long piece of its wire, so that the branch starts at the driver.
+$(ORFS_WORK)/results/ihp-sg13g2/$(TOP)/$(1)/patch/cut.def: $(ORFS_WORK)/results/ihp-sg13g2/$(TOP)/$(1)/patch/patched.def scripts/metal_cut.py
+	python3 scripts/metal_cut.py --patched $$< --extended $$(@D)/extended.txt \
+		--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(foreach lef,$(SRAM_MASTERS),--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(lef).lef) \
+		--out $$@ --taps $$(@D)/driver_taps.txt > $$(@D)/cut.log
+	@tail -1 $$(@D)/cut.log
+
+$(ORFS_WORK)/results/ihp-sg13g2/$(TOP)/$(1)/patch/routed.def: $(ORFS_WORK)/results/ihp-sg13g2/$(TOP)/$(1)/patch/cut.def flow/metal_route.tcl
 	$(METAL_PLATFORM) UBR_METAL_IN_DEF=$$(abspath $$<) UBR_METAL_TOUCHED=$$(abspath $$(@D))/touched.txt \
-	UBR_METAL_EXTENDED=$$(abspath $$(@D))/extended.txt UBR_METAL_TAPS=$$(abspath $$(@D))/taps.txt UBR_METAL_LAYERS=$(METAL_LAYERS) UBR_METAL_OUT_DEF=$$(abspath $$@) \
+	UBR_METAL_EXTENDED=$$(abspath $$(@D))/extended.txt UBR_METAL_TAPS=$$(abspath $$(@D))/taps.txt UBR_METAL_DRIVER_TAPS=$$(abspath $$(@D))/driver_taps.txt \
+	UBR_METAL_LAYERS=$(METAL_LAYERS) UBR_METAL_OUT_DEF=$$(abspath $$@) \
 	$(METAL_SESSION) flow/metal_route.tcl > $$(@D)/route.log 2>&1 || { tail -5 $$(@D)/route.log; exit 1; }
 	@grep "^METAL held\|GRT-0014\|DRT-0198\|Total number of violations\|violation" $$(@D)/route.log | tail -4
 
 $(ORFS_WORK)/results/ihp-sg13g2/$(TOP)/$(1)/6_1_fill.odb: $(ORFS_WORK)/results/ihp-sg13g2/$(TOP)/$(1)/patch/routed.def scripts/metal_splice.py flow/metal_db.tcl
-	python3 scripts/metal_splice.py --patched $$(@D)/patch/patched.def --routed $$< \
+	python3 scripts/metal_splice.py --patched $$(@D)/patch/cut.def --routed $$< \
 		--touched $$(@D)/patch/touched.txt --taps $$(@D)/patch/taps.txt --out $$(@D)/patch/metal.def
 	$(METAL_PLATFORM) UBR_METAL_IN_DEF=$$(abspath $$(@D))/patch/metal.def UBR_METAL_OUT_ODB=$$(abspath $$@) \
 	$(METAL_SESSION) flow/metal_db.tcl > $$(@D)/patch/db.log 2>&1 || { tail -5 $$(@D)/patch/db.log; exit 1; }
