@@ -766,7 +766,7 @@ mutant inside the limit's counter could survive there. The draw of release
 idles for more than about 120 cycles in all inside probe B also makes such
 writes end with ERROR, which software must issue again.
 
-The release runs of 1.3.1 found two more, each worked from the layout:
+The release runs of 1.3.1 found three more, each worked from the layout:
 
 - The first release run's base passed sign-off, but its rx_clk tree reached the
   registers at 2.037 ns on average against the 2.0 ns target. The update pipes'
@@ -777,7 +777,17 @@ The release runs of 1.3.1 found two more, each worked from the layout:
   input buffers already drive several hundred um in the ECO and leave little of
   the 0.8 ns limit. The patch's extra load took them to 0.99 ns. Ranking the
   repeaters by the base net's own span as well lowered that to 0.865 ns but did
-  not meet the limit (run metal-1.3.1-a). This item is open.
-- In both metal revisions two new Metal3 branches of AHB address bits reach base
-  buffer gates with antenna ratios of 291 to 368 against 200, and the metal script
-  has no antenna repair. This item is open.
+  not meet the limit (run metal-1.3.1-a), and was not kept.
+- In both metal revisions two new Metal3 branches of AHB address bits reached
+  base buffer gates with antenna ratios of 291 to 368 against 200. The router's
+  jumper repair in the scratch layout saw the branches alone, not the base
+  Metal3 that they joined.
+- Both had one cause. The address bits' input buffers rise through a short via
+  stack to trunks on Metal5, so the only long piece of their wire below Metal5
+  lay at the trunk's far end, and the taps sat there: the branches to the ID
+  decode, beside the drivers, ran 300 to 500 um back below the trunks on Metal3.
+  Where the new loads lie nearer to the driver than to any long piece, the
+  metal script now cuts the driver's own stack out and takes the branch from
+  the driver's pin (five nets in each metal revision). Both metal revisions then
+  pass antennas and their transition limits, with setup and hold unchanged (run
+  metal-1.3.1-b).

@@ -118,3 +118,5 @@ rec-1.3.1b,2794e3f,figure checks of the four revisions with --record and electri
 metal-1.3.1-a,2794e3f with a changed metal script,base nets that gain loads take repeaters in order of their own span plus the new reach over drive; signoff electrical on both metal revisions,,,,,,,"ECO metal: 6 pins over 0.8 ns, worst 0.865 ns (net13304 now buffered 100 um from its drive-2 input buffer, which still drives 568 um; net13309 reaches 0.845 ns with a short branch); metal of the base passes; not kept"
 release-1.3.1b,2794e3f,make -k signoff --release from an empty clone beside the lock: four revisions,+0.831 / +0.831 / +0.831,0,+0.040 / +0.056 / +0.040 (fast),,0,1755169 / 1758246 / 1755169,"SIGNOFF PASS ubr (31 passed) and ubr_eco (32); ubr_metal FAIL on antenna (2 nets, ratios 368 and 305); ubr_eco_metal FAIL on antenna (the same 2 nets, 291 and 305) and electrical (5 pins over 0.8 ns, worst 0.992 ns), its remaining checks still running when the session's time for runs ended; every clock list, own check and view of the base and the ECO passed; DEFs equal the records (40fa0a9f 3588c6a1 435b7252)"
 ci-1.3.1b,2794e3f,.ci/run on a clean clone (make ci),,,,,,,"passed in 1008 s, beside the release run"
+metal-1.3.1-b,8d1ec10,"the metal script takes a branch at the driver's pin where the new loads lie nearer to it than to any long piece (5 nets in each metal revision); signoff --only antenna,electrical,slack and then drc,lvs,frozen,routing,parasitics(,equiv) on both metal revisions",+0.831 / +0.831,0,+0.040 / +0.054,,0,,"antenna passes on both (was 2 nets over 200); ECO metal meets 0.8 ns (was 0.992 ns, 5 pins); drc, lvs, frozen, routing, parasitics pass on both, equiv on the base's; wire length 5.2629e6 / 5.2654e6 um; 294 nets changed on Metal1 to Metal4 (masks check)"
+rec-1.3.1c,8d1ec10,"figure checks of both metal revisions with --record and electrical (bench,size,placement,routing,power,slack,electrical,exceptions,constrained)",+0.831 / +0.831,0,+0.040 / +0.054,,0,1755170 / 1758250,"17 figures each recorded; every check passes, the ECO metal revision's electrical failing only on its pending row (nothing failed under it, row since dropped); power 61.88 / 61.93 mW"

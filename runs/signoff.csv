@@ -42,14 +42,14 @@ ubr_eco_metal,core_area_um2,4.4867e+06
 ubr_eco_metal,die_area_um2,4.51503e+06
 ubr_eco_metal,excepted_endpoints,1446
 ubr_eco_metal,exceptions,8
-ubr_eco_metal,hold_slack_ns,0.054728
+ubr_eco_metal,hold_slack_ns,0.053757
 ubr_eco_metal,max_delays_ns,8.51
 ubr_eco_metal,period_ns,8.51
-ubr_eco_metal,power_mw,61.9293
-ubr_eco_metal,setup_slack_ns,0.830542
+ubr_eco_metal,power_mw,61.9286
+ubr_eco_metal,setup_slack_ns,0.830543
 ubr_eco_metal,synth_cells,100693
 ubr_eco_metal,timed_endpoints,51777
-ubr_eco_metal,wire_length_um,5.26712e+06
+ubr_eco_metal,wire_length_um,5.2654e+06
 ubr_metal,bench_symbol_cycles,240
 ubr_metal,bench_traffic_end_ns,481998
 ubr_metal,bench_traffic_start_ns,222170
@@ -62,8 +62,8 @@ ubr_metal,exceptions,8
 ubr_metal,hold_slack_ns,0.040194
 ubr_metal,max_delays_ns,8.51
 ubr_metal,period_ns,8.51
-ubr_metal,power_mw,61.8813
-ubr_metal,setup_slack_ns,0.830542
+ubr_metal,power_mw,61.8792
+ubr_metal,setup_slack_ns,0.830544
 ubr_metal,synth_cells,100693
 ubr_metal,timed_endpoints,51777
-ubr_metal,wire_length_um,5.2646e+06
+ubr_metal,wire_length_um,5.26287e+06
