@@ -55,7 +55,8 @@ further exception is needed inside the block.
 The clock insertion delays at the block's clock ports, to the registers and to the
 SRAMs' clock pins in functional mode, are below (ns, propagated with the sign-off
 parasitics, half-way between the early and late arrival, from the base of run
-release-1.3.1b). The ECO revision and both metal revisions have the same tree. Release
+release-1.3.1c). The ECO revision and both metal revisions have the same tree; timed on the
+metal revisions' rewired layouts its mean reads up to 0.005 ns later at the slow corner. Release
 1.3.1's tree is 0.078 ns later than release 1.3's (1.910 ns mean at the slow corner),
 because the repaired RTL moved the placement under the update pipes' gate, so the chip's
 tree must be balanced again for release 1.3.1. The physical notes derive the targets of

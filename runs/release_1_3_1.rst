@@ -1,4 +1,4 @@
-Release 1.3.1 (release-1.3.1b)
+Release 1.3.1 (release-1.3.1c)
 ==============================
 
 Release 1.3.1 mends two defects of the register side that release 1.3 carried in every
@@ -60,8 +60,8 @@ round the ECO's routing check was killed for memory, with four sign-off runs and
 checks side by side, and gave no result; the release run below ran it again. The ECO's
 metal revision failed its transition limit there, as below.
 
-Release run
------------
+Second release run
+------------------
 
 Commit 2794e3f was cloned into an empty folder beside the lock and built with one command,
 ``make -k signoff SIGNOFF_FLAGS=--release``, with an empty home folder, on 8 threads
@@ -101,7 +101,7 @@ the ECO, so its new branch to a spare NOR2 286 um away took it past the ECO's 0.
 spare buffer within 200 um of that buffer had gone to other patched nets. Ranking the
 repeaters by the base net's own span plus the new reach (run metal-1.3.1-a) buffered that
 branch 100 um from the driver, but the driver and a neighbour still read 0.865 and 0.845 ns,
-so the change was not kept. Both misses stand in ``tb/pending``.
+so the change was not kept. Both misses stood in ``tb/pending`` until the fix below.
 
 ==========================================  =============  =============  ================
 figure                                      base 1.3.1     ECO 1.3.1      metal of base
@@ -127,9 +127,102 @@ to Metal4 and Via1 to Via3. Coverage of the design's own bench is 97.3% of lines
 of branches. CI (``.ci/run``) passed on a clean clone of 2794e3f in 1,008 s (run
 ci-1.3.1b), beside the release run.
 
+Branches at the driver
+----------------------
+
+Both misses of the metal revisions had one cause, read from the patched nets' wires. The
+five AHB address bits that the ID decode taps (``ahb_haddr[3]``, ``[5]``, ``[6]``, ``[8]``,
+``[13]``) leave their input buffers on the north edge through a short via stack to a trunk
+on Metal5. Below Metal5 such a net has only that stack beside its driver (a Metal4 piece of
+1.3 to 3.4 um) and a few tens of um of Metal3 at the trunk's far end, so the route script's
+tap, which goes on the nearest straight piece of 5 um or more, sat at the far end, 300 to
+500 um east of the ID decode's spares, which lie about 100 um south of the drivers. On
+``ahb_haddr[13]`` the branch ran back 224 um on Metal3 below the trunk, and at the Metal3
+step that wire joined the far buffer's own Metal3: ratio 368 on a drive-2 buffer's gate.
+The router's jumper repair ran in the scratch layout, where the branch is a net of its own
+and the base wire that it joins is held fixed, so the two were never checked together. On
+``ahb_haddr[3]`` in the ECO the same detour loaded a drive-2 buffer that already drove
+568 um.
+
+``scripts/metal_cut.py`` (commit 8d1ec10) now cuts a driver's own stack (Via1 to Via3 and
+the Metal1 to Metal3 between them, within 20 um of the cell and reaching no other pin) out
+of a net whose new loads lie nearer to the driver than to any long piece. The Metal4 piece
+on the stack becomes the tap, and the driver's pin joins the tap net, so that the router
+draws the stack again with the branch. Five nets in each metal revision take this way; the
+other 32 keep their taps. The spares used, the delta and the 294 changed nets are as
+before, and Metal5 and Via4 are untouched.
+
+Quick sign-off runs of both metal revisions on the changed script (run metal-1.3.1-b):
+
+================================  =====================  =====================
+item                              metal of base          metal of ECO
+================================  =====================  =====================
+antenna                           pass (was 2 nets over) pass (was 2 nets over)
+electrical                        pass                   pass (was 5 pins over
+                                                         0.8 ns, worst 0.992)
+setup, hold (slow, fast)          +0.831, +0.040 ns      +0.831, +0.054 ns
+drc, lvs, frozen, routing,        pass                   pass
+parasitics
+wire length                       5.2629e6 um            5.2654e6 um
+================================  =====================  =====================
+
+The figures of both metal revisions were then recorded again (run rec-1.3.1c) and
+``tb/pending`` emptied.
+
+Release run
+-----------
+
+Commit 06c47bf was cloned into an empty folder beside the lock and built with one command,
+``make -k signoff SIGNOFF_FLAGS=--release``, with an empty home folder, on 8 threads
+(release-1.3.1c). All four revisions are signed off.
+
+::
+
+    SIGNOFF PASS ubr: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS ubr_eco: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS ubr_metal: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS ubr_eco_metal: 31 passed; not applicable: rebuilt, levels, faults
+
+    rx_clk   slow_1p08V_125C  11058 registers  insertion 1.988 ns (limit 2)  furthest from the mean 0.148 ns (limit 0.17)
+    PASS: every SRAM clock pin at slow_1p08V_125C leads its bank's registers by 0 to 0.5 ns
+
+Every clock list, own check and view of the four revisions passed. The final DEFs of the
+base and the ECO equal those of release-1.3.1b (base ``40fa0a9f``, ECO ``3588c6a1``), and
+those of the metal revisions equal the recorded runs (``5ab4f345``, ``2a59284a``).
+
+==========================================  =============  =============  ==============  ==============
+figure                                      base 1.3.1     ECO 1.3.1      metal of base   metal of ECO
+==========================================  =============  =============  ==============  ==============
+power (workload, typical)                   61.86 mW       61.91 mW       61.88 mW        61.93 mW
+cell area                                   1,755,169 um2  1,758,246 um2  the base's      the ECO's
+utilization                                 56.63%         56.73%         the base's      the ECO's
+setup slack, slow                           +0.831 ns      +0.831 ns      +0.831 ns       +0.831 ns
+hold slack, fast                            +0.040 ns      +0.056 ns      +0.040 ns       +0.054 ns
+worst core transition, slow                 1.077 ns       0.750 ns       1.077 ns        0.750 ns
+rx_clk insertion, furthest from the mean    1.988, 0.148   1.988, 0.148   1.991, 0.146    1.993, 0.144
+SRAM clock leads, slow                      +0.144..0.235  +0.144..0.235  +0.145..0.236   +0.145..0.236
+static IR drop                              0.078%         0.078%         0.078%          0.078%
+mutants                                     26/30, 16/20   26/30, 16/20   26/30, 17/20    26/30, 17/20
+wire length                                 5.2352e6 um    5.2377e6 um    5.2629e6 um     5.2654e6 um
+==========================================  =============  =============  ==============  ==============
+
+The metal revisions keep their steppings' tree; the rx_clk figures are that tree timed on the
+rewired layouts. The survivors are release 1.3's: 7, 9, 28, 34, 100, 106 and 109, and 111 in the base and
+the ECO, which the metal revisions' bench catches.
+
+The ECO added 423 cells and resized 3, moved 1 of the base's 116,603 cells and no spare,
+and its hold cells take 0.89% of the cell area. Each metal revision uses 108 spares (75 delta
+cells and 30 repeaters, 3 of them inverter pairs) and changes the wiring of 294 nets on
+Metal1 to Metal4 and Via1 to Via3; no cell moves. CI (``.ci/run``) passed on a clean clone
+of 06c47bf in 1,055 s (run ci-1.3.1c), beside the release run.
+
+The kit's extra DRC rules (862 KLayout rules) ran on the GDS of the base, the base's metal
+revision and the ECO's metal revision beside the release run, and found no marker (runs
+drc-extra-base-1.3.1b, drc-extra-metal-1.3.1, drc-extra-eco-metal-1.3.1).
+
 Not run
 -------
 
-- The kit's extra DRC rules on the layouts of release 1.3.1 (run drc-extra-base-1.3.1a was
-  stopped when the tree step changed the layout).
+- The kit's extra DRC rules on the ECO's layout of release 1.3.1 (about 70 minutes a
+  revision on four threads; the ECO's metal revision, built on it, passed them).
 - The power check at the clock-tree stage still refuses the layout (run power-cts-1.3.1).

@@ -120,3 +120,8 @@ release-1.3.1b,2794e3f,make -k signoff --release from an empty clone beside the 
 ci-1.3.1b,2794e3f,.ci/run on a clean clone (make ci),,,,,,,"passed in 1008 s, beside the release run"
 metal-1.3.1-b,8d1ec10,"the metal script takes a branch at the driver's pin where the new loads lie nearer to it than to any long piece (5 nets in each metal revision); signoff --only antenna,electrical,slack and then drc,lvs,frozen,routing,parasitics(,equiv) on both metal revisions",+0.831 / +0.831,0,+0.040 / +0.054,,0,,"antenna passes on both (was 2 nets over 200); ECO metal meets 0.8 ns (was 0.992 ns, 5 pins); drc, lvs, frozen, routing, parasitics pass on both, equiv on the base's; wire length 5.2629e6 / 5.2654e6 um; 294 nets changed on Metal1 to Metal4 (masks check)"
 rec-1.3.1c,8d1ec10,"figure checks of both metal revisions with --record and electrical (bench,size,placement,routing,power,slack,electrical,exceptions,constrained)",+0.831 / +0.831,0,+0.040 / +0.054,,0,1755170 / 1758250,"17 figures each recorded; every check passes, the ECO metal revision's electrical failing only on its pending row (nothing failed under it, row since dropped); power 61.88 / 61.93 mW"
+drc-extra-base-1.3.1b,06c47bf,"make drc-extra-base: sign-off's drc check with the kit's extra rule sets on the base GDS of release 1.3.1 (md5 d1f47151)",,,,,0,,"862 rules, no marker, 4,172 s on four threads beside the release run"
+ci-1.3.1c,06c47bf,.ci/run on a clean clone (make ci),,,,,,,"passed in 1055 s, beside the release run"
+release-1.3.1c,06c47bf,make -k signoff --release from an empty clone beside the lock: four revisions,+0.831 / +0.831 / +0.831 / +0.831,0,+0.040 / +0.056 / +0.040 / +0.054 (fast),,0,1755169 / 1758246 / 1755169 / 1758246,"SIGNOFF PASS ubr (31 passed), ubr_eco (32), ubr_metal (31), ubr_eco_metal (31); every clock list, own check and view passed; make exit 0 after 11,374 s; DEFs 40fa0a9f 3588c6a1 5ab4f345 2a59284a equal the records; rx_clk 1.988 / 1.988 / 1.991 / 1.993 ns"
+drc-extra-metal-1.3.1,06c47bf,"make drc-extra-metal: sign-off's drc check with the kit's extra rule sets on the GDS of the base's metal revision (layout 5ab4f345)",,,,,0,,"862 rules, no marker, 4,236 s on four threads beside the release run"
+drc-extra-eco-metal-1.3.1,06c47bf,"make drc-extra-eco-metal: sign-off's drc check with the kit's extra rule sets on the GDS of the ECO's metal revision (layout 2a59284a)",,,,,0,,"862 rules, no marker, 2,955 s on four threads beside the release run"

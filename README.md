@@ -19,7 +19,7 @@ Revision 1.3) through the metal and via masks below Metal5 alone. Release
 
 The routed base revision of release 1.3.1, 2679 x 1675 um core, the outline
 of release 1.1, with its 69 spare clusters and 16 channel groups drawn in
-yellow (run release-1.3.1b, commit 2794e3f).
+yellow (run release-1.3.1b, commit 2794e3f; the same layout as release-1.3.1c).
 
 ## Releases
 
@@ -31,7 +31,8 @@ yellow (run release-1.3.1b, commit 2794e3f).
 | 1.2 | b1fbea9 | power recovery: 36% less power in the workload (93.5 to 60.0 mW) by clock gates, same function, outline, pins, macros and grid (runs/release_1_2.rst) | `git checkout b1fbea9`, then `make -k signoff SIGNOFF_FLAGS=--release` |
 | 1.3, first build | 3cefffb | spare cells, planned reset trees and the metal revisions; not signed off (the ECO metal revision's transitions and the SRAM lead check failed, runs/release_1_3.rst) | `git checkout 3cefffb`, then `make -k signoff SIGNOFF_FLAGS=--release` |
 | 1.3 | 9ccc24c | spare cells in the base, planned reset trees, and a metal revision of each stepping (FORMAT_COUNT write clears it, ID 0x55425202) on Metal1 to Metal4 and Via1 to Via3 only; signed off: SIGNOFF PASS for all four revisions under the release bars (runs/release_1_3b.rst) | `git checkout 9ccc24c`, then `make -k signoff SIGNOFF_FLAGS=--release` |
-| 1.3.1 | 2794e3f | release 1.3 with two defects mended in every revision: after `hresetn` alone rx accesses are served at once and STATUS.LOST stays clear, and a write that meets a pass ends within 281 wait states (ERROR after 640 rx_clk cycles); all four revisions laid out again. SIGNOFF PASS for the base (31 passed) and the ECO (32 passed) under the release bars; both metal revisions failed the antenna check on 2 patched nets, and the ECO's metal revision its 0.8 ns transition limit on 5 pins; not signed off as a whole (runs/release_1_3_1.rst) | `git checkout 2794e3f`, then `make -k signoff SIGNOFF_FLAGS=--release` |
+| 1.3.1, first build | 2794e3f | release 1.3 with the two defects mended and all four revisions laid out again; SIGNOFF PASS for the base and the ECO, but both metal revisions failed the antenna check on 2 patched nets, and the ECO's metal revision its 0.8 ns transition limit on 5 pins (runs/release_1_3_1.rst) | `git checkout 2794e3f`, then `make -k signoff SIGNOFF_FLAGS=--release` |
+| 1.3.1 | 06c47bf | release 1.3 with two defects mended in every revision: after `hresetn` alone rx accesses are served at once and STATUS.LOST stays clear, and a write that meets a pass ends within 281 wait states (ERROR after 640 rx_clk cycles); all four revisions laid out again, the metal revisions' branches taken from their drivers' pins where that is nearer; signed off: SIGNOFF PASS for all four revisions under the release bars (runs/release_1_3_1.rst) | `git checkout 06c47bf`, then `make -k signoff SIGNOFF_FLAGS=--release` |
 
 Release 1.3 places spare cells in the base and proves them with a metal
 revision of each stepping. 69 clusters on a grid of at most 215 um over the
@@ -61,40 +62,45 @@ after 640 rx_clk cycles with ERROR and changes nothing, so that no pause of
 the stream source inside probe B can hold the AHB bus (interface notes,
 AHB-Lite slave). The RTL change moved the placement, and the tree step now
 gives long trunk nets drive-16 cells to keep rx_clk within its 2.0 ns
-insertion target.
+insertion target. The metal script now takes a new branch from its driver's
+pin where the new loads lie nearer to the driver than to the rest of the
+net's wire below Metal5, which the AHB address bits' branches to the ID
+decode need.
 
 ## Targets and results
 
-Every release 1.3.1 figure is from run release-1.3.1b on commit 2794e3f (sign-off
+Every release 1.3.1 figure is from run release-1.3.1c on commit 06c47bf (sign-off
 runs `build/signoff/ubr`, `ubr_eco`, `ubr_metal` and `ubr_eco_metal`, their clock
 lists and own-check reports); its final DEFs equal those of the recorded runs
-rec-1.3.1b (base 40fa0a9f, ECO 3588c6a1, metal of the base 435b7252). Release 1.3's figures are
-from run release-1.3b on commit 9ccc24c.
+(base 40fa0a9f and ECO 3588c6a1, as in release-1.3.1b; metal of the base 5ab4f345
+and of the ECO 2a59284a, rec-1.3.1c). The kit's extra DRC rules ran on the same
+layouts (runs drc-extra-base-1.3.1b, drc-extra-metal-1.3.1, drc-extra-eco-metal-1.3.1).
+Release 1.3's figures are from run release-1.3b on commit 9ccc24c.
 
 | target | specification | base 1.3.1 | ECO 1.3.1 | metal of base 1.3.1 | metal of ECO 1.3.1 | base 1.3 | ECO 1.3 |
 |---|---|---|---|---|---|---|---|
 | function | | mended 1.3 | mended 1.3 | Revision 1.3, mended | Revision 1.3, mended | | |
-| power (workload, typical corner) | at most 75 mW (1.2) | 61.86 mW | 61.91 mW | 61.88 mW | 61.93 mW (rec-1.3.1b) | 60.94 mW | 60.96 mW |
+| power (workload, typical corner) | at most 75 mW (1.2) | 61.86 mW | 61.91 mW | 61.88 mW | 61.93 mW | 60.94 mW | 60.96 mW |
 | cell area | at most 1,820,000 um2 (1.1) | 1,755,169 um2 | 1,758,246 um2 | the base's | the ECO's | 1,748,058 um2 | 1,749,314 um2 |
 | utilization | 56%, held to 55% to 57% | 56.63% | 56.73% | the base's | the ECO's | 56.40% | 56.44% |
 | outline, pins, macros, grid | release 1.1's, frozen | checks pass | frozen | frozen | frozen | checks pass | frozen |
-| rx_clk setup, slow corner | 8.51 ns, 0.25 ns uncertainty, 5% OCV | +0.831 ns | +0.831 ns | +0.831 ns | +0.831 ns (rec-1.3.1b) | +0.852 ns | +0.830 ns |
-| hold, every corner and mode | 40 ps (base), 60 ps (ECO) uncertainty | +0.040 ns | +0.056 ns | +0.040 ns | +0.055 ns (rec-1.3.1b) | +0.030 ns | +0.047 ns |
-| max transition on core nets | 1.2 ns (base), 0.8 ns (ECO) | 1.077 ns | 0.750 ns | electrical passes | **0.992 ns, 5 pins over** | 1.169 ns | 0.766 ns |
-| rx_clk insertion delay, slow | at most 2.0 ns | 1.988 ns | 1.988 ns | 1.988 ns | same tree | 1.910 ns | 1.911 ns |
-| rx_clk registers from the mean, slow | at most 0.17 ns | 0.148 ns | 0.148 ns | 0.148 ns | same tree | 0.125 ns | 0.124 ns |
-| SRAM clock lead over their bank registers | 0 to 0.5 ns | +0.144 to +0.235 ns | +0.144 to +0.235 ns | same tree, check passes | same tree | +0.128 to +0.246 ns | +0.128 to +0.245 ns |
-| static IR drop | 3% per rail | 0.078% | 0.078% | 0.078% | not run | 0.063% | 0.063% |
+| rx_clk setup, slow corner | 8.51 ns, 0.25 ns uncertainty, 5% OCV | +0.831 ns | +0.831 ns | +0.831 ns | +0.831 ns | +0.852 ns | +0.830 ns |
+| hold, every corner and mode | 40 ps (base), 60 ps (ECO) uncertainty | +0.040 ns | +0.056 ns | +0.040 ns | +0.054 ns | +0.030 ns | +0.047 ns |
+| max transition on core nets | 1.2 ns (base), 0.8 ns (ECO) | 1.077 ns | 0.750 ns | 1.077 ns | 0.750 ns | 1.169 ns | 0.766 ns |
+| rx_clk insertion delay, slow | at most 2.0 ns | 1.988 ns | 1.988 ns | 1.991 ns (same tree) | 1.993 ns (same tree) | 1.910 ns | 1.911 ns |
+| rx_clk registers from the mean, slow | at most 0.17 ns | 0.148 ns | 0.148 ns | 0.146 ns | 0.144 ns | 0.125 ns | 0.124 ns |
+| SRAM clock lead over their bank registers | 0 to 0.5 ns | +0.144 to +0.235 ns | +0.144 to +0.235 ns | +0.145 to +0.236 ns | +0.145 to +0.236 ns | +0.128 to +0.246 ns | +0.128 to +0.245 ns |
+| static IR drop | 3% per rail | 0.078% | 0.078% | 0.078% | 0.078% | 0.063% | 0.063% |
 | update latency, symbol rate | at most 280 and 240 cycles | 279, 240 | same RTL | 279, 240 | same RTL | 279, 240 | same RTL |
 | AHB wait states, rated clocks | a stated maximum | 281 (interface notes) | same RTL | same | same RTL | unbounded | unbounded |
-| DRC, LVS, antennas | no marker | pass | pass | DRC and LVS pass; **antennas: 2 nets over** (ratios 368 and 305, at most 200) | **antennas: the same 2 nets** (291 and 305); DRC and LVS not finished | pass | pass |
-| the kit's extra DRC rules | no marker | not run | not run | not run | not run | 862 rules, none | 862 rules, none |
+| DRC, LVS, antennas | no marker | pass | pass | pass | pass | pass | pass |
+| the kit's extra DRC rules | no marker | 862 rules, none | not run | 862 rules, none | 862 rules, none | 862 rules, none | 862 rules, none |
 | spare cells | about 1% to 1.5% of the cells, about 25,000 um2 | 1,970 (1.7%), 27,581 um2 | the base's | 108 used (75 delta cells, 30 repeaters) | 108 used | 1,970 (1.7%) | the base's |
 | register to nearest spare gate, buffer, delay cell | about 150 um | 132, 141, 145 um | the base's | | | 131, 141, 145 um | |
 | hold cells | under 10% of the cell area after the ECO | | 0.89% | | | | 0.86% |
 | cells moved | ECO at most 2%; metal revisions none | | 1 of 116,603 | 0 | 0 | | 0 of 116,573 |
 | masks changed | metal revisions: none from Metal5 up | | | Metal1 to Metal4, Via1 to Via3 (294 nets) | the same | | |
-| mutants | 26 of 30 and 14 of 20 caught | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 | 26 of 30, 17 of 20 | not run | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 |
+| mutants | 26 of 30 and 14 of 20 caught | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 |
 
 The requirements estimated about 32,000 cells before trial synthesis; the
 specification explains the difference (Ponokai-UBR specification, Size). No
@@ -127,36 +133,41 @@ Closed in release 1.3.1:
   the timing offset's node, the shadow set after `hresetn`). A review of the
   revised sections found three corners of the reset text and no fault of the
   design (design review, Release 1.3.1).
-- A new layout of every revision from the repaired RTL, signed off for the base and the ECO: SIGNOFF PASS under the release bars in run release-1.3.1b, with every clock list, own check and view passing.
-  The first release run (release-1.3.1a) found the rx_clk insertion at
-  2.037 ns; the tree step now gives tree cells that drive more than 200 um of
-  trunk the drive-16 cell of their kind (1.988 ns, physical notes, Clock
-  tree). Mutants 26 of 30 and 16 of 20 with the same survivors as release
-  1.3; equivalence and the rtl check against the repaired RTL pass; the ECO
-  adds 423 cells and resizes 3, moves 1 of the base's 116,603 cells and no
-  spare, and its hold cells take 0.89% of the cell area.
+- A new layout of every revision from the repaired RTL, all four signed off:
+  SIGNOFF PASS under the release bars in run release-1.3.1c, with every clock
+  list, own check and view passing. The first release run (release-1.3.1a)
+  found the rx_clk insertion at 2.037 ns; the tree step now gives tree cells
+  that drive more than 200 um of trunk the drive-16 cell of their kind
+  (1.988 ns, physical notes, Clock tree). Mutants 26 of 30 and 16 of 20 (17 of
+  20 in the metal revisions) with the same survivors as release 1.3;
+  equivalence and the rtl check against the repaired RTL pass; the ECO adds 423
+  cells and resizes 3, moves 1 of the base's 116,603 cells and no spare, and
+  its hold cells take 0.89% of the cell area.
+- The metal revisions' antennas and transitions. In the second release run
+  (release-1.3.1b) both metal revisions failed the antenna check on two AHB
+  address bits (ratios 368 and 305 against 200), and the ECO's its 0.8 ns on
+  `ahb_haddr[3]` (0.992 ns). The branches to the ID decode had been drawn back
+  from the far end of the address bits' Metal5 trunks. The metal script now
+  takes a branch from the driver's pin where the new loads lie nearer to it
+  (`scripts/metal_cut.py`, five nets in each metal revision; physical notes,
+  Metal revision), and both pass (runs metal-1.3.1-b, release-1.3.1c);
+  `tb/pending` is empty.
+- The kit's extra DRC rules (862) found no marker on the base and on both metal
+  revisions of release 1.3.1.
 
 Open, and listed rather than hidden:
 
-- The metal revisions are not signed off in release 1.3.1. The base's metal
-  revision passes every check but antennas: two patched nets of AHB address
-  bits (net13300, net13309) run on Metal3 to the gates of base buffers with
-  antenna ratios of 368 and 305 against 200 (291 and 305 in the ECO's), and
-  the metal script has no antenna repair. The ECO's metal revision also
-  leaves 5 pins over the ECO's
-  0.8 ns (worst 0.992 ns on net13304, `ahb_haddr[3]`): its drive-2 input
-  buffer already drives 568 um in the ECO, and the patch's branch to the ID
-  decode finds no free spare buffer within 200 um. Ranking the repeaters by
-  the base net's own span as well gave 0.865 ns and was not kept (run
-  metal-1.3.1-a). Both rows stand in `tb/pending`. The release run's sign-off
-  of the ECO's metal revision had reached these two failures and was still
-  running its remaining checks when this session's time for runs ended. The fix belongs to the
-  metal script (jumpers to Metal4, repeaters at the tap) or to the ECO,
-  which could leave room on the address bits' input buffers.
-- The kit's extra DRC rules were not run on the layouts of release 1.3.1
-  (about 50 minutes a revision); release 1.3's layouts passed them.
+- The kit's extra DRC rules were not run on the ECO's layout of release 1.3.1
+  (about 70 minutes a revision); the ECO's metal revision, which is that layout
+  with 294 nets rewired, passed them.
+- The metal script's own antenna repair still sees a branch apart from the
+  base wire that it joins, and it can ease a base driver near its transition
+  limit only by a free spare repeater in reach; the sign-off's antenna and
+  electrical checks of the patched layout hold both.
 - The rx_clk tree meets its targets with little margin: 1.988 ns against
-  2.0 ns, and the furthest register 0.148 ns from the mean against 0.17 ns.
+  2.0 ns (1.991 and 1.993 ns in the metal revisions, the same tree timed on
+  their rewired layouts), and the furthest register 0.148 ns from the mean
+  against 0.17 ns.
   The update pipes' gate, whose 2,028 registers span the canyon and both
   lower channels, sets the tree's depth.
 - The wait limit is exercised by the extra bench and the unit bench alone; the
