@@ -216,13 +216,12 @@ cells and 30 repeaters, 3 of them inverter pairs) and changes the wiring of 294 
 Metal1 to Metal4 and Via1 to Via3; no cell moves. CI (``.ci/run``) passed on a clean clone
 of 06c47bf in 1,055 s (run ci-1.3.1c), beside the release run.
 
-The kit's extra DRC rules (862 KLayout rules) ran on the GDS of the base, the base's metal
-revision and the ECO's metal revision beside the release run, and found no marker (runs
-drc-extra-base-1.3.1b, drc-extra-metal-1.3.1, drc-extra-eco-metal-1.3.1).
+The kit's extra DRC rules (862 KLayout rules) ran on the GDS of all four revisions, three
+of them beside the release run, and found no marker (runs drc-extra-base-1.3.1b,
+drc-extra-eco-1.3.1, drc-extra-metal-1.3.1, drc-extra-eco-metal-1.3.1). CI passed again on
+a clean clone of 79e03ec, the commit of this record, in 728 s (run ci-1.3.1d).
 
 Not run
 -------
 
-- The kit's extra DRC rules on the ECO's layout of release 1.3.1 (about 70 minutes a
-  revision on four threads; the ECO's metal revision, built on it, passed them).
 - The power check at the clock-tree stage still refuses the layout (run power-cts-1.3.1).

@@ -125,3 +125,5 @@ ci-1.3.1c,06c47bf,.ci/run on a clean clone (make ci),,,,,,,"passed in 1055 s, be
 release-1.3.1c,06c47bf,make -k signoff --release from an empty clone beside the lock: four revisions,+0.831 / +0.831 / +0.831 / +0.831,0,+0.040 / +0.056 / +0.040 / +0.054 (fast),,0,1755169 / 1758246 / 1755169 / 1758246,"SIGNOFF PASS ubr (31 passed), ubr_eco (32), ubr_metal (31), ubr_eco_metal (31); every clock list, own check and view passed; make exit 0 after 11,374 s; DEFs 40fa0a9f 3588c6a1 5ab4f345 2a59284a equal the records; rx_clk 1.988 / 1.988 / 1.991 / 1.993 ns"
 drc-extra-metal-1.3.1,06c47bf,"make drc-extra-metal: sign-off's drc check with the kit's extra rule sets on the GDS of the base's metal revision (layout 5ab4f345)",,,,,0,,"862 rules, no marker, 4,236 s on four threads beside the release run"
 drc-extra-eco-metal-1.3.1,06c47bf,"make drc-extra-eco-metal: sign-off's drc check with the kit's extra rule sets on the GDS of the ECO's metal revision (layout 2a59284a)",,,,,0,,"862 rules, no marker, 2,955 s on four threads beside the release run"
+ci-1.3.1d,79e03ec,.ci/run on a clean clone (make ci),,,,,,,"passed in 728 s, beside the ECO extra DRC run"
+drc-extra-eco-1.3.1,79e03ec,"make drc-extra-eco: sign-off's drc check with the kit's extra rule sets on the ECO's GDS of release 1.3.1 (layout 3588c6a1)",,,,,0,,"862 rules, no marker, 2,922 s on four threads beside run ci-1.3.1d"

@@ -74,7 +74,8 @@ runs `build/signoff/ubr`, `ubr_eco`, `ubr_metal` and `ubr_eco_metal`, their cloc
 lists and own-check reports); its final DEFs equal those of the recorded runs
 (base 40fa0a9f and ECO 3588c6a1, as in release-1.3.1b; metal of the base 5ab4f345
 and of the ECO 2a59284a, rec-1.3.1c). The kit's extra DRC rules ran on the same
-layouts (runs drc-extra-base-1.3.1b, drc-extra-metal-1.3.1, drc-extra-eco-metal-1.3.1).
+layouts (runs drc-extra-base-1.3.1b, drc-extra-eco-1.3.1, drc-extra-metal-1.3.1,
+drc-extra-eco-metal-1.3.1).
 Release 1.3's figures are from run release-1.3b on commit 9ccc24c.
 
 | target | specification | base 1.3.1 | ECO 1.3.1 | metal of base 1.3.1 | metal of ECO 1.3.1 | base 1.3 | ECO 1.3 |
@@ -94,7 +95,7 @@ Release 1.3's figures are from run release-1.3b on commit 9ccc24c.
 | update latency, symbol rate | at most 280 and 240 cycles | 279, 240 | same RTL | 279, 240 | same RTL | 279, 240 | same RTL |
 | AHB wait states, rated clocks | a stated maximum | 281 (interface notes) | same RTL | same | same RTL | unbounded | unbounded |
 | DRC, LVS, antennas | no marker | pass | pass | pass | pass | pass | pass |
-| the kit's extra DRC rules | no marker | 862 rules, none | not run | 862 rules, none | 862 rules, none | 862 rules, none | 862 rules, none |
+| the kit's extra DRC rules | no marker | 862 rules, none | 862 rules, none | 862 rules, none | 862 rules, none | 862 rules, none | 862 rules, none |
 | spare cells | about 1% to 1.5% of the cells, about 25,000 um2 | 1,970 (1.7%), 27,581 um2 | the base's | 108 used (75 delta cells, 30 repeaters) | 108 used | 1,970 (1.7%) | the base's |
 | register to nearest spare gate, buffer, delay cell | about 150 um | 132, 141, 145 um | the base's | | | 131, 141, 145 um | |
 | hold cells | under 10% of the cell area after the ECO | | 0.89% | | | | 0.86% |
@@ -152,14 +153,11 @@ Closed in release 1.3.1:
   (`scripts/metal_cut.py`, five nets in each metal revision; physical notes,
   Metal revision), and both pass (runs metal-1.3.1-b, release-1.3.1c);
   `tb/pending` is empty.
-- The kit's extra DRC rules (862) found no marker on the base and on both metal
-  revisions of release 1.3.1.
+- The kit's extra DRC rules (862) found no marker on any of the four layouts
+  of release 1.3.1.
 
 Open, and listed rather than hidden:
 
-- The kit's extra DRC rules were not run on the ECO's layout of release 1.3.1
-  (about 70 minutes a revision); the ECO's metal revision, which is that layout
-  with 294 nets rewired, passed them.
 - The metal script's own antenna repair still sees a branch apart from the
   base wire that it joins, and it can ease a base driver near its transition
   limit only by a free spare repeater in reach; the sign-off's antenna and
