@@ -118,9 +118,9 @@ so ``phi = 2048 t`` in 20-bit units. ``toff_data = rshift(phi + 8, 4)``
 (16 bits) is the timing offset in units of 1/128 sample: positive means that
 the window is late and must move earlier. ``toff_valid`` is high for one
 cycle with it, once for each burst whose probe A is well formed. The FFT
-front end applies it from its next burst, in whole samples, so the payload
-of the same burst still carries the full phase ramp, and the lanes remove
-it.
+front end applies it from the next burst of that node, in whole samples, so
+the payload of the same burst still carries the full phase ramp, and the
+lanes remove it.
 
 The ingress holds ``s_axis_tready`` low after the last beat of probe A until
 ``phi`` is known (at most 16 cycles), because probe B is derotated as it

@@ -75,7 +75,9 @@ lists and own-check reports); its final DEFs equal those of the recorded runs
 (base 40fa0a9f and ECO 3588c6a1, as in release-1.3.1b; metal of the base 5ab4f345
 and of the ECO 2a59284a, rec-1.3.1c). The kit's extra DRC rules ran on the same
 layouts (runs drc-extra-base-1.3.1b, drc-extra-eco-1.3.1, drc-extra-metal-1.3.1,
-drc-extra-eco-metal-1.3.1).
+drc-extra-eco-metal-1.3.1). Commits after 06c47bf change records and
+documents only; no RTL, test, constraint, flow or layout input has changed
+since.
 Release 1.3's figures are from run release-1.3b on commit 9ccc24c.
 
 | target | specification | base 1.3.1 | ECO 1.3.1 | metal of base 1.3.1 | metal of ECO 1.3.1 | base 1.3 | ECO 1.3 |
