@@ -219,7 +219,9 @@ of 06c47bf in 1,055 s (run ci-1.3.1c), beside the release run.
 The kit's extra DRC rules (862 KLayout rules) ran on the GDS of all four revisions, three
 of them beside the release run, and found no marker (runs drc-extra-base-1.3.1b,
 drc-extra-eco-1.3.1, drc-extra-metal-1.3.1, drc-extra-eco-metal-1.3.1). CI passed again on
-a clean clone of 79e03ec, the commit of this record, in 728 s (run ci-1.3.1d).
+a clean clone of 79e03ec, the commit of this record, in 728 s (run ci-1.3.1d), on 3118dd4
+in 686 s (run ci-1.3.1e), and on 380b149, a change to the specification's wording alone,
+in 648 s (run ci-1.3.1f).
 
 Not run
 -------

@@ -126,4 +126,6 @@ release-1.3.1c,06c47bf,make -k signoff --release from an empty clone beside the 
 drc-extra-metal-1.3.1,06c47bf,"make drc-extra-metal: sign-off's drc check with the kit's extra rule sets on the GDS of the base's metal revision (layout 5ab4f345)",,,,,0,,"862 rules, no marker, 4,236 s on four threads beside the release run"
 drc-extra-eco-metal-1.3.1,06c47bf,"make drc-extra-eco-metal: sign-off's drc check with the kit's extra rule sets on the GDS of the ECO's metal revision (layout 2a59284a)",,,,,0,,"862 rules, no marker, 2,955 s on four threads beside the release run"
 ci-1.3.1d,79e03ec,.ci/run on a clean clone (make ci),,,,,,,"passed in 728 s, beside the ECO extra DRC run"
+ci-1.3.1e,3118dd4,.ci/run on a clean clone (make ci),,,,,,,"passed in 686 s"
+ci-1.3.1f,380b149,.ci/run on a clean clone (make ci),,,,,,,"passed in 648 s; the specification's wording alone changed since 3118dd4"
 drc-extra-eco-1.3.1,79e03ec,"make drc-extra-eco: sign-off's drc check with the kit's extra rule sets on the ECO's GDS of release 1.3.1 (layout 3588c6a1)",,,,,0,,"862 rules, no marker, 2,922 s on four threads beside run ci-1.3.1d"
